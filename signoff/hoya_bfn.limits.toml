@@ -83,5 +83,9 @@ value = "bench_bits_per_cycle / period_ns"
 min = 1150
 
 [[goal]]
-figure = "bench_max_latency_cycles"
+figure = "bench_latency_cycles"
 max = 19
+
+[[goal]]
+figure = "die_area_um2"
+max = 90000
