@@ -9,7 +9,8 @@ import sys
 from power_ratio import CheckError, provenance, reason, run, tool
 
 TILES = [f"u_tile{k}" for k in range(8)]
-CHECKS = ["setup", "hold", "setup_into_tiles", "hold_into_tiles", "setup_out_of_tiles", "hold_out_of_tiles"]
+CLASSES = ["from_ports", "to_ports", "top", "into_tiles", "out_of_tiles", "tiles"]
+CHECKS = [f"{check} {name}" for check in ("setup", "hold") for name in ["all"] + CLASSES]
 
 
 def step(text):
@@ -66,36 +67,46 @@ def main():
         if code != 0:
             raise CheckError(f"{corner} {mode}: timing failed: {reason(log)}")
         found = {}
-        for check, value, rest in re.findall(r"^flat: (\w+) (-?[\d.]+|none)(.*)$", text, re.MULTILINE):
-            if check in CHECKS:
-                found[check] = (None if value == "none" else float(value), rest.strip())
+        for check, name, value, rest in re.findall(r"^flat: (setup|hold) (\w+) (-?[\d.]+|none)(.*)$", text, re.MULTILINE):
+            found[f"{check} {name}"] = (None if value == "none" else float(value), rest.strip())
         clocks = re.search(r"^flat: clocks (\w+)$", text, re.MULTILINE)
         if set(found) != set(CHECKS) or not clocks:
             raise CheckError(f"{corner} {mode}: report lines missing from {log}")
-        results[(corner, mode)] = (found, clocks.group(1))
-        step(f"{corner} {mode}: setup {found['setup'][0]} ps, hold {found['hold'][0]} ps, {clocks.group(1)} clocks")
+        if found["setup all"][0] is None or found["hold all"][0] is None:
+            raise CheckError(f"{corner} {mode}: no timed path in {log}")
+        arrivals = re.findall(r"^flat: arrival (.*)$", text, re.MULTILINE)
+        if clocks.group(1) == "propagated" and len(arrivals) != 3:
+            raise CheckError(f"{corner} {mode}: clock arrival lines missing from {log}")
+        results[(corner, mode)] = (found, clocks.group(1), arrivals)
+        step(f"{corner} {mode}: setup {found['setup all'][0]} ps, hold {found['hold all'][0]} ps, "
+             f"{clocks.group(1)} clocks")
 
-    # Report the slacks
+    # Report the slacks by class of path
     print()
-    print("Flat timing of hoya_bfn with eight bfn_tile copies, slack in ps")
+    print("Flat timing of hoya_bfn with eight bfn_tile copies, worst slack in ps by class of path")
     for line in origin:
         print(f"  {line}")
-    print(f"  {'corner':<8}{'mode':<7}{'clocks':<12}" + "".join(f"{check:>20}" for check in CHECKS))
+    print(f"  {'corner':<8}{'mode':<7}{'check':<7}" + "".join(f"{name:>14}" for name in ["all"] + CLASSES))
     missed = []
-    for (corner, mode), (found, clocks) in results.items():
-        cells = []
-        for check in CHECKS:
-            slack = found[check][0]
-            cells.append("-" if slack is None else f"{slack:.1f}")
-            if slack is not None and slack < 0:
-                missed.append(f"{corner} {mode} {check} {slack:.1f} ps")
-        print(f"  {corner:<8}{mode:<7}{clocks:<12}" + "".join(f"{cell:>20}" for cell in cells))
-    print("  worst paths across the tiles' edges:")
-    for (corner, mode), (found, clocks) in results.items():
-        for check in CHECKS[2:]:
-            if found[check][0] is not None:
-                print(f"    {corner} {mode} {check}: {found[check][0]:.1f} ps, {found[check][1]}")
-    if any(clocks == "ideal" for found, clocks in results.values()):
+    for (corner, mode), (found, clocks, arrivals) in results.items():
+        for check in ("setup", "hold"):
+            cells = []
+            for name in ["all"] + CLASSES:
+                slack = found[f"{check} {name}"][0]
+                cells.append("-" if slack is None else f"{slack:.1f}")
+                if slack is not None and slack < 0:
+                    missed.append(f"{corner} {mode} {check} {name} {slack:.1f} ps")
+            print(f"  {corner:<8}{mode:<7}{check:<7}" + "".join(f"{cell:>14}" for cell in cells))
+    print("  worst path of each class:")
+    for (corner, mode), (found, clocks, arrivals) in results.items():
+        for key in CHECKS:
+            if found[key][0] is not None:
+                print(f"    {corner} {mode} {key}: {found[key][0]:.1f} ps, {found[key][1]}")
+    print("  mean clock arrival at the registers:")
+    for (corner, mode), (found, clocks, arrivals) in results.items():
+        for line in arrivals:
+            print(f"    {corner} {mode} {line}")
+    if any(clocks == "ideal" for found, clocks, arrivals in results.values()):
         print("  note: ideal clocks, because the top's clock port still drives its loads unbuffered")
     if missed:
         print(f"FLAT FAIL: {', '.join(missed)}")

@@ -15,6 +15,10 @@ foreach lef [split [string trim [expr {[info exists ::env(CHECK_LEFS)] ? $::env(
 read_def $layout
 set block [ord::get_db_block]
 
+# Take the platform's layer resistances, which the technology LEF leaves
+# out, so that extraction does not guess them from the wire sizes
+source $platform/setRC.tcl
+
 # Count the routed signal nets
 set routed 0
 set signals 0
@@ -42,7 +46,6 @@ if {![info exists ::env(CHECK_ESTIMATE)]} {
     puts "parasitics: not routed, so the estimate is left to the caller"
     exit 3
 }
-source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement -spef_file $spef
 puts "parasitics: estimated from placement into $spef"
