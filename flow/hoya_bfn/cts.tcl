@@ -109,10 +109,14 @@ branch $sinks $trunk_root 1
 
 # Balance the tiles against the registers
 # Each tile's clock pin must lead the registers by the tile's own latency, as
-# its timing view of that corner gives it. The trunk's long wires slow less
-# from FF to SS than the tiles' and registers' cells, so the balance is
-# struck on the mean of both corners. Whichever side is short gets buffers
-# at its root, the registers' root being the tree's first buffer.
+# its timing view of that corner gives it. The tiles' latency grows faster
+# from FF to SS than the top's tree, so that no trunk delay holds both
+# corners, and the trunk aims a few ps ahead at FF, which leaves the tiles
+# a few ps behind at SS. Wires estimated from global routes put the routed
+# trunk's arrival further ahead than here, so the aim is corrected by that,
+# and the routed repair strikes the balance again on extracted wires.
+# Whichever side is short gets buffers at its root, the registers' root
+# being the tree's first buffer.
 set register_root ""
 foreach iterm [$clock_net getITerms] {
     if {[$iterm isInputSignal] && ![string match tile_clock* [[$iterm getInst] getName]]} {
@@ -122,16 +126,15 @@ foreach iterm [$clock_net getITerms] {
 estimate_routed_wires
 set tile_clock_pins [lmap sink $sinks { get_pins [[[lindex $sink 1] getInst] getName]/core_clk }]
 for {set round 0} {$round < $trunk_rounds} {incr round} {
-    set shorts {}
     foreach corner $corners {
         set registers [mean [dict values [register_arrivals core_clk $corner]]]
         set pins [mean [lmap pin $tile_clock_pins { clock_arrival $pin $corner }]]
         set inside [view_latency $tile_views/bfn_tile_$corner.lib [get_property [lindex $tile_clock_pins 0] slew_max]]
-        lappend shorts [expr {$registers - $inside - $pins}]
-        puts [format "cts: %s registers at %.1f ps, tile pins at %.1f ps, %.1f ps inside the tiles: tiles %.1f ps early" \
-                  $corner $registers $pins $inside [lindex $shorts end]]
+        set offset($corner) [expr {$pins + $inside - $registers}]
+        puts [format "cts: %s registers at %.1f ps, tile pins at %.1f ps, %.1f ps inside the tiles: tiles %+.1f ps" \
+                  $corner $registers $pins $inside $offset($corner)]
     }
-    set short [mean $shorts]
+    set short [expr {$trunk_routed_lead + $trunk_aim - $offset(FF)}]
     set count [expr {int(round(abs($short) / $trunk_delay_step))}]
     if {$count == 0} break
     set root [expr {$short > 0 ? "tile_clock_root" : $register_root}]

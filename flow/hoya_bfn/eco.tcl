@@ -12,6 +12,158 @@ extract_parasitics -for_timing {*}$extraction
 read_sdc $sdc
 report_stage eco_start
 
+# Offset of the tiles' registers from the top's own at each corner: the
+# tiles' clock pins plus the latency inside the tile, less the registers'
+# mean arrival
+proc tile_offsets {{registers ""}} {
+    global corners tile_views
+    set tiles [get_pins -of_objects [get_cells -filter "ref_name == bfn_tile" *] -filter "is_clock==1"]
+    set offsets {}
+    foreach corner $corners {
+        if {$registers eq ""} {
+            set mean_arrival [mean [dict values [register_arrivals core_clk $corner]]]
+        } else {
+            set mean_arrival [dict get $registers $corner]
+        }
+        set pins [mean [lmap pin $tiles { clock_arrival $pin $corner }]]
+        set inside [view_latency $tile_views/bfn_tile_$corner.lib [get_property [lindex $tiles 0] slew_max]]
+        dict set offsets $corner [expr {$pins + $inside - $mean_arrival}]
+    }
+    return $offsets
+}
+proc register_means {} {
+    global corners
+    set means {}
+    foreach corner $corners {
+        dict set means $corner [mean [dict values [register_arrivals core_clk $corner]]]
+    }
+    return $means
+}
+
+# Share of each corner's room that the tiles' offset takes: at FF, tiles
+# ahead of the registers cost the block's input ports hold, and at SS,
+# tiles behind cost them setup, once flat timing counts the port budgets
+# from the mean over all registers
+proc spill {offsets} {
+    global balance_hold_room balance_setup_room
+    expr {max(-[dict get $offsets FF] / $balance_hold_room, [dict get $offsets SS] / $balance_setup_room)}
+}
+
+# Balance the tiles against the registers on extracted wires
+# The tree stage strikes the balance on wires estimated from global routes,
+# which put the tiles' trunk about 30 ps (SS) and 22 ps (FF) late against
+# 19 and 15 ps for the register tree, so the routed tiles come out early.
+# The tiles' own latency grows faster from FF to SS than the top's tree, so
+# the tiles are about 10 ps later against the registers at SS than at FF,
+# and no trunk delay zeroes both. The balance is struck where the offsets
+# take the least share of the port margins at FF (hold) and SS (setup).
+set offsets [tile_offsets]
+set before [spill $offsets]
+puts [format "eco: tiles less registers %.1f ps at SS, %.1f ps at FF before balance, %.2f of the room" \
+          [dict get $offsets SS] [dict get $offsets FF] $before]
+if {$before > $balance_spill} {
+    set clock_net [[ord::get_db_block] findBTerm core_clk]
+    set clock_net [$clock_net getNet]
+    set early [expr {-[dict get $offsets FF] / $balance_hold_room > [dict get $offsets SS] / $balance_setup_room}]
+    set root [expr {$early ? "tile_clock_root" : ""}]
+    if {$root eq ""} {
+        foreach iterm [$clock_net getITerms] {
+            if {[$iterm isInputSignal] && ![string match tile_clock* [[$iterm getInst] getName]]
+                && ![string match *balance* [[$iterm getInst] getName]]} {
+                set root [[$iterm getInst] getName]
+            }
+        }
+    }
+    puts "eco: delaying the input of $root"
+    remove_fillers
+    global_route -start_incremental
+    set block [ord::get_db_block]
+    set inserted {}
+    set registers ""
+    set miss_before $before
+    for {set count 1} {$count <= $balance_buffers} {incr count} {
+        set root_inst [$block findInst $root]
+        set root_input [$root_inst findITerm A]
+        [$root_input getNet] setDoNotTouch 0
+        $root_inst setDoNotTouch 0
+        insert_buffer -buffer_cell [lindex $balance_cells 0] -load_pins [get_pins $root/A] \
+            -buffer_name clock_balance -net_name clock_balance
+        $root_inst setDoNotTouch 1
+        foreach iterm [[$root_input getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set newest [$iterm getInst]
+            }
+        }
+        lappend inserted $newest
+
+        # Take the registers' arrival once their net has changed, then try
+        # each cell for the newest buffer and keep the one nearest the goal
+        if {$registers eq "" && $early} {
+            set registers [register_means]
+        }
+        set best ""
+        set best_miss inf
+        foreach cell $balance_cells {
+            $newest swapMaster [[ord::get_db] findMaster $cell]
+            set trial [tile_offsets $registers]
+            set miss [spill $trial]
+            puts [format "eco: %s as buffer %d: %.1f ps at SS, %.1f ps at FF, %.2f of the room" $cell $count \
+                      [dict get $trial SS] [dict get $trial FF] $miss]
+            if {$miss < $best_miss} {
+                set best $cell
+                set best_miss $miss
+            }
+        }
+        # Take the buffer out again where none of the cells gains
+        if {$best_miss >= $miss_before} {
+            set output [[$newest findITerm Y] getNet]
+            set input [[$newest findITerm A] getNet]
+            foreach iterm [$output getITerms] {
+                if {[$iterm isInputSignal]} {
+                    $iterm disconnect
+                    $iterm connect $input
+                }
+            }
+            set inserted [lrange $inserted 0 end-1]
+            odb::dbInst_destroy $newest
+            odb::dbNet_destroy $output
+            puts "eco: no cell gains as buffer $count, none kept"
+            break
+        }
+        $newest swapMaster [[ord::get_db] findMaster $best]
+        $newest setDoNotTouch 1
+        puts "eco: kept $best as buffer $count, [$newest getName]"
+        set root [$newest getName]
+        set miss_before $best_miss
+        if {$best_miss <= $balance_spill} break
+    }
+
+    # Route the changed clock nets again and fill the rows
+    detailed_placement
+    foreach inst $inserted {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            if {$net ne "NULL"} {
+                $net setDoNotTouch 1
+            }
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $build/reports/balance_drc.rpt -verbose 1
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+    extract_parasitics -for_timing {*}$extraction
+    read_sdc $sdc
+}
+set offsets [tile_offsets]
+puts [format "eco: tiles less registers %.1f ps at SS, %.1f ps at FF after balance, %.2f of the room" \
+          [dict get $offsets SS] [dict get $offsets FF] [spill $offsets]]
+report_stage eco_balance
+
 # Repair the last setup and hold misses, with the scan enable free for the
 # shift paths' hold. Each round is routed again, extracted and kept only if
 # it gains.

@@ -59,11 +59,16 @@ set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_skew 25
 
 # The tiles' trunk runs in the south band under the tiles' clock pins, and
-# is delayed in steps of about one buffer.
+# is delayed in steps of about one buffer at FF. Routed and extracted, the
+# tiles came out 7.6 ps further ahead of the registers at FF than the
+# estimate at the tree had them (run record 008), so the tree aims that far late,
+# for tiles 4 ps ahead at FF once routed.
 set trunk_buffer BUFx12_ASAP7_75t_SL
 set trunk_depth 3.0
 set trunk_rounds 3
-set trunk_delay_step 22.0
+set trunk_delay_step 15.0
+set trunk_routed_lead 7.6
+set trunk_aim -4.0
 
 # Clock the memories 40 ps ahead of the registers at SS, so that the tile's
 # write data meet the memory's 50 ps hold without buffers. Each gate taps
@@ -76,17 +81,32 @@ set ram_gate_gap 1.0
 set tap_reach_cost 0.5
 
 # Repair after the tree with some setup and hold in hand for the routes.
-set cts_setup_margin 20
+# The setup margins of each repair also cover the tiles' registers, which
+# come out about 10 ps behind the top's at SS, because flat timing moves
+# the block's port budgets by that much.
+set cts_setup_margin 30
 set hold_margin 10
 set hold_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
 set hold_buffer_percent 80
 
 # routing
 set route_adjustment 0.25
-set route_setup_margin 10
+set route_setup_margin 20
+
+# Balance the tiles on extracted wires. The block's input ports keep about
+# 9 ps of hold at FF and 15 ps of setup at SS, the routed repair's margins
+# with what it leaves over; the balance acts once the tiles' offset takes
+# more than 0.6 of either, with at most two buffers ahead of a root, each of
+# the drive that comes nearest.
+set balance_hold_room 9.0
+set balance_setup_room 15.0
+set balance_spill 0.6
+set balance_buffers 2
+set balance_cells {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
+                   BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 
 # routed repair
-set eco_setup_margin 5
+set eco_setup_margin 15
 set eco_hold_margin 5
 # Each threshold needs fillers of its own implant beside it.
 set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_*
