@@ -76,3 +76,10 @@ VIEWS_RUN = for corner in SS TT FF; do \
               CORNER=$$corner LEVEL_BUILD=$(LEVEL_BUILD) laypnr -exit -no_splash -threads $(THREADS) flow/$(LEVEL)/views.tcl \
                 2>&1 | tee $(LEVEL_BUILD)/logs/views_$$corner.log || exit 1; \
             done
+
+# block views from the routed top, one corner a session
+BLOCK_VIEWS_RUN = for corner in SS TT FF; do \
+                    CORNER=$$corner LEVEL_BUILD=$(BUILD)/hoya_bfn /usr/bin/time -f "views $$corner: %e s, %M kB" \
+                      -a -o $(BLOCK_VIEWS)/runtime.txt laypnr -exit -no_splash -threads $(THREADS) flow/hoya_bfn/views.tcl \
+                      2>&1 | tee $(BLOCK_VIEWS)/views_$$corner.log || exit 1; \
+                  done
