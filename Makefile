@@ -323,6 +323,12 @@ check-ir-bad: check-parasitics
 check-flat-bad: check-parasitics
 	$(call expect_failure,flat_tile_unclocked,$(TOP_NETLIST),ANALYSIS_TIMER="$(ANALYSIS_TIMER)" $(PYTHON) scripts/flat_timing.py --top-netlist BAD $(FLAT_ARGS) --out $(CHECKS)/bad/flat,registers have no clock)
 
+# Hold cells of the routed top by source and load
+.PHONY: hold-cells
+hold-cells:
+	@mkdir -p $(CHECKS)
+	set -o pipefail; $(PYTHON) scripts/hold_cells.py "$(TOP_NETLIST)" --tile-netlist "$(TILE_NETLIST)" | tee $(CHECKS)/hold_cells.txt
+
 # Hold both routed levels to their floorplan and scan targets
 check-floorplan-final:
 	$(PYTHON) scripts/check_floorplan.py bfn_tile $(BUILD)/bfn_tile/final/bfn_tile.def --chains 4 --max-utilization 70
@@ -335,32 +341,65 @@ tile-feed:
 	$(PYTHON) scripts/tile_feed_points.py $(BUILD)/bfn_tile/final/bfn_tile.def $(BUILD)/hoya_bfn/final/hoya_bfn.def \
 	  $(BUILD)/bfn_tile/feed.toml
 
-# Hand-off views of both levels: GDS, routed DEF, netlists, the tile's
-# abstract and timing views, extracted parasitics and the constraints.
+# Hand-off views of both levels: GDS, routed DEF and database, netlists, the
+# abstracts and timing views, extracted parasitics and the constraints.
 HANDOFF = $(BUILD)/handoff
 .PHONY: handoff
-handoff:
+handoff: block-views
 	@mkdir -p $(HANDOFF)/bfn_tile $(HANDOFF)/hoya_bfn $(CHECKS)/parasitics
 	$(call parasitics,bfn_tile,$(BUILD)/bfn_tile/final/bfn_tile.def,$(HANDOFF)/bfn_tile/bfn_tile.spef,)
 	$(call parasitics,hoya_bfn,$(BUILD)/hoya_bfn/final/hoya_bfn.def,$(HANDOFF)/hoya_bfn/hoya_bfn.spef,$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef $(TILE_LEF))
-	cp $(BUILD)/bfn_tile/final/bfn_tile.gds $(BUILD)/bfn_tile/final/bfn_tile.def $(BUILD)/bfn_tile/final/bfn_tile.v \
+	cp $(BUILD)/bfn_tile/final/bfn_tile.gds $(BUILD)/bfn_tile/final/bfn_tile.def $(BUILD)/bfn_tile/final/bfn_tile.odb \
+	  $(BUILD)/bfn_tile/final/bfn_tile.v \
 	  $(TILE_VIEWS)/bfn_tile.lef $(TILE_VIEWS)/bfn_tile_SS.lib $(TILE_VIEWS)/bfn_tile_TT.lib $(TILE_VIEWS)/bfn_tile_FF.lib \
 	  constraints/bfn_tile_func.sdc constraints/bfn_tile_shift.sdc $(HANDOFF)/bfn_tile/
-	cp $(BUILD)/hoya_bfn/final/hoya_bfn.gds $(BUILD)/hoya_bfn/final/hoya_bfn.def $(BUILD)/hoya_bfn/final/hoya_bfn.v \
+	cp $(BUILD)/hoya_bfn/final/hoya_bfn.gds $(BUILD)/hoya_bfn/final/hoya_bfn.def $(BUILD)/hoya_bfn/final/hoya_bfn.odb \
+	  $(BUILD)/hoya_bfn/final/hoya_bfn.v \
+	  $(BLOCK_VIEWS)/hoya_bfn.lef $(BLOCK_VIEWS)/hoya_bfn_SS.lib $(BLOCK_VIEWS)/hoya_bfn_TT.lib $(BLOCK_VIEWS)/hoya_bfn_FF.lib \
 	  constraints/hoya_bfn_func.sdc constraints/hoya_bfn_shift.sdc $(HANDOFF)/hoya_bfn/
 	@echo "handoff: views in $(HANDOFF)"
 
+### block views and their check (flow/hoya_bfn/views.tcl, scripts/check_views.py)
+
+# Write the block's abstract and its slow, typical and fast views from the
+# routed top, one corner a session, then give the abstract a supply port at
+# each bump and read it back.
+BLOCK_VIEWS = $(BUILD)/hoya_bfn/views
+.PHONY: block-views check-views check-views-bad
+block-views:
+	@test -f $(BUILD)/hoya_bfn/final/hoya_bfn.odb || { echo "block-views: no routed top in $(BUILD)/hoya_bfn/final"; exit 1; }
+	@mkdir -p $(BLOCK_VIEWS)
+	@set -o pipefail; $(BLOCK_VIEWS_RUN)
+	$(PYTHON) flow/hoya_bfn/bump_pins.py $(BLOCK_VIEWS)/hoya_bfn_straps.lef $(BUMPS) $(BLOCK_VIEWS)/hoya_bfn.lef
+	@set -o pipefail; CHECK_LEF=$(BLOCK_VIEWS)/hoya_bfn.lef CHECK_TOP=hoya_bfn CHECK_BUMPS=$(BUMPS) \
+	  openroad -no_init -no_splash -exit flow/checks/abstract.tcl 2>&1 | tee $(BLOCK_VIEWS)/abstract.log
+
+# Hold the tile's views to the routed tile and the block's views to flat
+# timing of the routed block, at SS, TT and FF, and show that the check
+# refuses a view whose setup and hold arcs are swapped at one port.
+VIEWS_ARGS = --tile-netlist "$(TILE_NETLIST)" --top-netlist "$(TOP_NETLIST)" --tile-spef $(TILE_SPEF) \
+             --top-spef $(TOP_SPEF) --tile-lib "$(TILE_VIEWS)/bfn_tile_{corner}.lib" \
+             --block-lib "$(BLOCK_VIEWS)/hoya_bfn_{corner}.lib"
+check-views:
+	ANALYSIS_TIMER="$(ANALYSIS_TIMER)" $(PYTHON) scripts/check_views.py $(VIEWS_ARGS) --out $(CHECKS)/views
+
+check-views-bad:
+	$(call expect_failure,views_setup_hold_swapped,$(TILE_VIEWS)/bfn_tile_SS.lib,ANALYSIS_TIMER="$(ANALYSIS_TIMER)" $(PYTHON) scripts/check_views.py $(VIEWS_ARGS) --tile-lib BAD --levels tile --corners SS --out $(CHECKS)/bad/views,setup ctrl_i\[383\].*optimistic by)
+
 # Rebuild every level to GDS, then run the sign-off command on the tile and
 # the top and every own check. All of them run; the target fails if any did.
+# The sign-off runs record their figures in runs/signoff.csv.
+SIGNOFF_FLAGS ?= --record -j 4
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory final LEVEL=bfn_tile THREADS=8
 	$(MAKE) --no-print-directory final LEVEL=hoya_bfn THREADS=8
 	$(MAKE) --no-print-directory tile-feed
 	@status=0; \
-	signoff run signoff/bfn_tile.toml || status=1; \
-	signoff run signoff/hoya_bfn.toml || status=1; \
-	$(MAKE) --no-print-directory -k checks check-floorplan-final check-power check-ir check-flat handoff || status=1; \
+	signoff run signoff/bfn_tile.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/hoya_bfn.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory -k checks check-floorplan-final check-power check-ir check-flat block-views \
+	  check-views hold-cells handoff || status=1; \
 	echo "signoff: own checks and sign-off runs done, status $$status"; \
 	exit $$status
 
@@ -383,3 +422,21 @@ ci: model-test cases signoff-function place eq
 
 clean:
 	rm -rf $(BUILD)/*
+
+### power guide tables (doc/power.rst)
+
+# Tables and drop maps of the power guide, from what check-power and check-ir
+# left in $(CHECKS). Run both first on the same layout, else the tables are
+# refused. Sign-off drops are taken only from whole runs of this layout.
+SIGNOFF_TILE_REPORT ?= build/signoff/bfn_tile/report.json
+SIGNOFF_TOP_REPORT ?= build/signoff/hoya_bfn/report.json
+
+.PHONY: power-tables
+power-tables:
+	@mkdir -p $(CHECKS)
+	-$(PYTHON) scripts/check_gating.py "$(TILE_NETLIST)" "$(TOP_NETLIST)" > $(CHECKS)/gating.log 2>&1
+	$(PYTHON) scripts/power_tables.py --power $(CHECKS)/power --ir $(CHECKS)/ir --gating $(CHECKS)/gating.log \
+	  --tile-def "$(TILE_DEF)" --top-def "$(TOP_DEF)" \
+	  --lef "$(TILE_LEF)" $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef \
+	  --signoff-tile $(SIGNOFF_TILE_REPORT) --signoff-top $(SIGNOFF_TOP_REPORT) \
+	  --images doc/images --out doc/power_tables.rst
