@@ -101,3 +101,58 @@ dict for {key watts} $sums {
     }
 }
 puts "power: report $report"
+
+# Sum the power of every leaf cell by level and class, leakage apart
+# A cell is in the clock tree when it is a clock gate or drives a clock pin
+# from its Y pin. Hold cells are the delay cells (HB*) and the cells that
+# hold repair inserted (hold*), wherever they sit.
+set classes [dict create]
+set iterator [sta::leaf_instance_iterator]
+while {[$iterator has_next]} {
+    set instance [$iterator next]
+    set cell [get_property $instance liberty_cell]
+    if {$cell in {"" NULL}} {
+        continue
+    }
+    set master [get_property $instance ref_name]
+    set name [get_full_name $instance]
+    set leaf [lindex [split $name /] end]
+    set level [lindex [split $name /] 0]
+    if {$level ni $tiles} {
+        set level top
+    }
+    if {$master in $macros} {
+        set class sram
+    } elseif {[string match ICG* $master]} {
+        set class clock
+    } elseif {[regexp {^(DFF|SDF|DHL|DLL)} $master]} {
+        set class register
+    } else {
+        set output [sta::find_pin $name/Y]
+        if {$output ni {"" NULL} && [sta::is_clock $output]} {
+            set class clock
+        } elseif {[string match HB* $master] || [string match hold* $leaf]} {
+            set class hold
+        } else {
+            set class logic
+        }
+    }
+    lassign [sta::instance_power $instance $scene] internal switching leakage
+    set key [list $level $class]
+    if {![dict exists $classes $key]} {
+        dict set classes $key {0 0.0 0.0 0.0}
+    }
+    lassign [dict get $classes $key] count internal_sum switching_sum leakage_sum
+    dict set classes $key [list [incr count] [expr {$internal_sum + $internal}] \
+                               [expr {$switching_sum + $switching}] [expr {$leakage_sum + $leakage}]]
+}
+$iterator finish
+set table [open $report.classes w]
+puts $table "level,class,cells,internal_mw,switching_mw,leakage_mw"
+foreach key [lsort [dict keys $classes]] {
+    lassign [dict get $classes $key] count internal switching leakage
+    puts $table [format "%s,%s,%d,%.5f,%.5f,%.5f" {*}$key $count [expr {$internal * 1e3}] \
+                     [expr {$switching * 1e3}] [expr {$leakage * 1e3}]]
+}
+close $table
+puts "power: classes $report.classes"
