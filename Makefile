@@ -440,3 +440,15 @@ power-tables:
 	  --lef "$(TILE_LEF)" $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef \
 	  --signoff-tile $(SIGNOFF_TILE_REPORT) --signoff-top $(SIGNOFF_TOP_REPORT) \
 	  --images doc/images --out doc/power_tables.rst
+
+### scan chain table (doc/integration.rst)
+
+# Table of the block's scan chains for the integration notes, from the
+# stitch reports of the routed block and tile. The tile's report must be the
+# one that the block was stitched against, else the table is refused.
+SCAN_REPORT ?= $(BUILD)/hoya_bfn/scan_chains.txt
+TILE_SCAN_REPORT ?= $(BUILD)/bfn_tile/scan_chains.txt
+
+.PHONY: scan-table
+scan-table:
+	$(PYTHON) scripts/scan_table.py $(SCAN_REPORT) --tile-report $(TILE_SCAN_REPORT) --out doc/scan_chains.rst

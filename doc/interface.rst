@@ -28,7 +28,7 @@ word index once fully, so west word w leaves as east word w.
 Block ports
 ===========
 
-Budgets are given against the mean clock arrival at the block's port
+Budgets are given against the mean clock arrival at the block's
 registers. Inputs are driven by ``BUFx2_ASAP7_75t_L`` and outputs load 5 fF,
 except the ring's, which load 10 fF. In ``shift`` every port gets 4 ns in
 place of the budget below. ``scan_en`` is 0 throughout ``func``.

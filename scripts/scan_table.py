@@ -1,0 +1,210 @@
+#!/usr/bin/env python3
+"""Scan chain table of the integration notes"""
+
+import argparse
+import os
+import re
+import sys
+import textwrap
+
+CHAIN_COUNT = 33
+BLOCK_HEADER = re.compile(r"^chain (\d+) (\S+) (\S+) own_flops (\d+) length (\d+) inversions (\d+) through (.+)$")
+TILE_HEADER = re.compile(r"^chain (\d+) (\S+) (\S+) flops (\d+) inversions (\d+)$")
+THROUGH = re.compile(r"^(\S+) chain (\d+) \((\d+) flops\) first$")
+MEMBER = re.compile(r"^(\d+) (\d+) (\S+)$")
+# the tile's register that loads the staging SRAM's read data
+SRAM_CAPTURE = "u_lane_select.read_data_q"
+
+
+class TableError(Exception):
+    pass
+
+
+def step(text):
+    print(f"scan table: {text}", flush=True)
+
+
+def read_report(path, header):
+    """Header fields and member names of each chain in a stitch report"""
+    if not os.path.isfile(path):
+        raise TableError(f"no stitch report {path}")
+    chains = {}
+    current = None
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.strip()
+            if not line:
+                continue
+            found = header.match(line)
+            if found:
+                current = int(found.group(1))
+                if current in chains:
+                    raise TableError(f"{path}:{number}: chain {current} given twice")
+                chains[current] = {"fields": found.groups(), "members": []}
+                continue
+            member = MEMBER.match(line)
+            if not member or current is None:
+                raise TableError(f"{path}:{number}: cannot read '{line[:60]}'")
+            chain, position, name = int(member.group(1)), int(member.group(2)), member.group(3)
+            members = chains[current]["members"]
+            if chain != current or position != len(members) + 1:
+                raise TableError(f"{path}:{number}: flop {chain} {position} out of order in chain {current}")
+            members.append(name.replace("\\", ""))
+    if not chains:
+        raise TableError(f"{path}: no chain")
+    return chains
+
+
+def block_chains(path):
+    chains = []
+    report = read_report(path, BLOCK_HEADER)
+    if sorted(report) != list(range(CHAIN_COUNT)):
+        raise TableError(f"{path}: chains {sorted(report)}, expected 0 to {CHAIN_COUNT - 1}")
+    for number in range(CHAIN_COUNT):
+        scan_in, scan_out, own, length, inversions, through = report[number]["fields"][1:]
+        own, length, inversions = int(own), int(length), int(inversions)
+        if len(report[number]["members"]) != own:
+            raise TableError(f"{path}: chain {number} lists {len(report[number]['members'])} flops, "
+                             f"its header {own}")
+        tile = None
+        if through != "no tile":
+            found = THROUGH.match(through)
+            if not found:
+                raise TableError(f"{path}: chain {number} passes '{through}'")
+            tile = (found.group(1), int(found.group(2)), int(found.group(3)))
+        if length != own + (tile[2] if tile else 0):
+            raise TableError(f"{path}: chain {number} is {length} flops long, but its segments add to "
+                             f"{own + (tile[2] if tile else 0)}")
+        chains.append({"chain": number, "scan_in": scan_in, "scan_out": scan_out, "own": own,
+                       "length": length, "inversions": inversions, "tile": tile})
+    return chains
+
+
+def capture_positions(path, chains):
+    """Positions of the SRAM read data flops on each tile chain, checked against the block's record"""
+    report = read_report(path, TILE_HEADER)
+    for chain in chains:
+        if not chain["tile"]:
+            continue
+        _, tile_chain, flops = chain["tile"]
+        if tile_chain not in report:
+            raise TableError(f"{path}: no tile chain {tile_chain}")
+        recorded = int(report[tile_chain]["fields"][3])
+        if recorded != flops:
+            raise TableError(f"block chain {chain['chain']} was stitched with tile chain {tile_chain} of "
+                             f"{flops} flops, but {path} gives {recorded}; stitch the block again")
+    positions = {}
+    for tile_chain, entry in sorted(report.items()):
+        found = [index + 1 for index, name in enumerate(entry["members"]) if name.startswith(SRAM_CAPTURE + "[")]
+        if found:
+            positions[tile_chain] = found
+    return positions
+
+
+def spans(numbers):
+    """Runs of consecutive numbers as text"""
+    runs = []
+    for number in numbers:
+        if runs and number == runs[-1][1] + 1:
+            runs[-1][1] = number
+        else:
+            runs.append([number, number])
+    return ", ".join(f"{first:,}" if first == last else f"{first:,} to {last:,}" for first, last in runs)
+
+
+def words(items):
+    items = [str(item) for item in items]
+    return items[0] if len(items) == 1 else ", ".join(items[:-1]) + " and " + items[-1]
+
+
+def write_table(chains, positions, out, sources):
+    lines = [
+        f".. Generated by scripts/scan_table.py (make scan-table) from {' and '.join(sources)}.",
+        ".. Edit the script, not this file.",
+        "",
+        ".. chains start",
+        "",
+        ".. list-table:: Block scan chains in the routed layout of the current flow",
+        "   :header-rows: 1",
+        "   :widths: 7 13 14 8 10 8 8 8 10 14",
+        "",
+    ]
+    # Write one row a chain
+    columns = ["Chain", "Scan input", "Scan output", "Flops", "Tile", "Tile chain", "Tile flops", "Top flops",
+               "Inversions", "At the scan output"]
+    lines.append(f"   * - {columns[0]}")
+    lines += [f"     - {column}" for column in columns[1:]]
+    for chain in chains:
+        tile, tile_chain, tile_flops = chain["tile"] or ("none", "", 0)
+        seen = "complemented" if chain["inversions"] % 2 else "as shifted in"
+        cells = [f"``{chain['scan_in']}``", f"``{chain['scan_out']}``", f"{chain['length']:,}",
+                 f"``{tile}``" if chain["tile"] else tile, str(tile_chain), f"{tile_flops:,}", f"{chain['own']:,}",
+                 f"{chain['inversions']:,}", seen]
+        lines.append(f"   * - {chain['chain']}")
+        lines += [f"     - {cell}".rstrip() for cell in cells]
+
+    # Sum the segments and tell the parity
+    through = [chain for chain in chains if chain["tile"]]
+    alone = [chain for chain in chains if not chain["tile"]]
+    tile_total = sum(chain["tile"][2] for chain in through)
+    top_total = sum(chain["own"] for chain in chains)
+    lengths = [chain["length"] for chain in through]
+    odd = [chain["chain"] for chain in chains if chain["inversions"] % 2]
+    lines += ["", f"The {len(chains)} chains hold {tile_total + top_total:,} flops, {tile_total:,} in the tiles and "
+              f"{top_total:,} in the top. The {len(through)} chains through a tile are {min(lengths):,} to "
+              f"{max(lengths):,} flops long"]
+    if alone:
+        lines[-1] += f", and chain {words([chain['chain'] for chain in alone])} is " \
+                     f"{words([format(chain['length'], ',') for chain in alone])} flops long"
+    lines[-1] += "."
+    if odd:
+        subject = f"Chains {words(odd)} invert" if len(odd) > 1 else f"Chain {odd[0]} inverts"
+        lines += ["", f"{subject} an odd number of times, so the scan output shows the complement of the bits "
+                  "shifted in. Every other chain returns them as they were shifted in."]
+    else:
+        lines += ["", "Every chain inverts an even number of times, so it returns the bits as they were shifted in."]
+    lines += ["", ".. chains end", ""]
+
+    # Place the flops that capture the SRAM
+    if positions:
+        lines += [".. capture start", ""]
+        for tile_chain, found in positions.items():
+            block = [chain["chain"] for chain in through if chain["tile"][1] == tile_chain]
+            lines += [f"In every tile, the {len(found)} flops of ``{SRAM_CAPTURE}`` lie on tile chain {tile_chain} "
+                      f"at positions {spans(found)}, counted from the tile's scan input. The tile's segment comes "
+                      f"first on each block chain, so they have the same positions on block chains {words(block)}.",
+                      ""]
+        lines += [".. capture end", ""]
+
+    text = "\n".join(line if line.startswith((" ", ".")) else textwrap.fill(line, 78) for line in lines)
+    with open(out, "w") as handle:
+        handle.write(text)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("block_report", help="stitch report of the block (scan_chains.txt)")
+    parser.add_argument("--tile-report", help="stitch report of the tile, for the SRAM capture flops")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+    try:
+        step(f"reading {args.block_report}")
+        chains = block_chains(args.block_report)
+        step(f"{len(chains)} chains, {sum(chain['length'] for chain in chains):,} flops")
+        sources = ["the block's stitch report"]
+        positions = {}
+        if args.tile_report:
+            step(f"reading {args.tile_report}")
+            positions = capture_positions(args.tile_report, chains)
+            if not positions:
+                raise TableError(f"{args.tile_report}: no flop of {SRAM_CAPTURE} on any chain")
+            sources.append("the tile's")
+        write_table(chains, positions, args.out, sources)
+    except TableError as error:
+        print(f"scan table: FAIL {error}", flush=True)
+        sys.exit(1)
+    step(f"wrote {args.out}")
+
+
+if __name__ == "__main__":
+    main()
