@@ -146,6 +146,10 @@ package bfn_tb_pkg;
     real core_period;
     real ring_period;
 
+    // Shuffle positions and the tiles that hold a word or may hold one
+    int east_of [PORTS];
+    bit busy [TILES];
+
     // SRAM enables of the last edge
     bit ram_read_en [TILES];
     bit ram_write_en [TILES];
@@ -158,7 +162,9 @@ package bfn_tb_pkg;
     function new(real core_period_ns, real ring_period_ns);
       core_period = core_period_ns;
       ring_period = ring_period_ns;
+      for (int p = 0; p < PORTS; p++) east_of[p] = shuffle(p);
       for (int k = 0; k < TILES; k++) begin
+        busy[k] = 1'b1;
         crossing[k] = '0;
         park[k] = '0;
         err_flag[k] = MAYBE;
@@ -247,6 +253,16 @@ package bfn_tb_pkg;
       int o;
       bit [1:0] err;
 
+      // Pass bubbles through a tile that holds no word, parks nothing and stages nothing
+      // Nothing reads the data of a bubble, so every one leaves as the same word.
+      err_event[k] = NO;
+      slot = (edge_number - 4) & 7;
+      req = request[k][slot];
+      if (!busy[k] && park[k] == '0 && req.write_take == NO && req.read_take == NO) begin
+        for (int p = 0; p < PORTS; p++) east_next[k][p] = bubble();
+        return;
+      end
+
       for (int s = 0; s < SWITCHES; s++) begin
         if (crossing[k][s]) begin
           out[2*s] = tile_west[k][2*s+1];
@@ -270,8 +286,6 @@ package bfn_tb_pkg;
 
       // Remove staged words
       err = NO;
-      slot = (edge_number - 4) & 7;
-      req = request[k][slot];
       if (req.write_take != NO) begin
         for (int i = 0; i < LANES; i++) begin
           if (req.wmask[i]) begin
@@ -303,7 +317,7 @@ package bfn_tb_pkg;
         end
       end
 
-      for (int p = 0; p < PORTS; p++) east_next[k][shuffle(p)] = out[p];
+      for (int p = 0; p < PORTS; p++) east_next[k][east_of[p]] = out[p];
       err_event[k] = err;
       if (err == YES) err_steps[k]++;
     endfunction
@@ -402,6 +416,7 @@ package bfn_tb_pkg;
 
       // Shift the tile boundary registers
       for (int k = TILES - 1; k >= 0; k--) begin
+        busy[k] = 1'b0;
         for (int p = 0; p < PORTS; p++) begin
           if (reset) begin
             tile_west[k][p] = bubble();
@@ -409,6 +424,7 @@ package bfn_tb_pkg;
           end else begin
             tile_west[k][p] = (k == 0) ? west_q[p] : tile_east[k-1][p];
             tile_east[k][p] = east_next[k][p];
+            busy[k] |= tile_west[k][p].valid | tile_west[k][p].valid_x;
           end
         end
       end

@@ -103,6 +103,7 @@ module hoya_bfn_tb;
   edge_mode_t ring_mode;
   real last_ring_edge_time;
   bit [31:0] ring_shifted;
+  bit [9:0] ring_config;
 
   // Checks and figures
   int failures;
@@ -193,14 +194,12 @@ module hoya_bfn_tb;
   // Plan the control of a wave at tile k, sampled at wave + 2k + 1
   function automatic void put_ctrl(int wave, int k, bit [127:0] cross_bits, bit [255:0] park_bits);
     int at;
+    bit [383:0] slice;
     at = wave + 2 * k + 1;
     if (!writable(at)) return;
+    for (int s = 0; s < 128; s++) slice[3*s +: 3] = {park_bits[2*s+1], park_bits[2*s], cross_bits[s]};
     schedule[at & 63].upd[k] = 1'b1;
-    for (int s = 0; s < 128; s++) begin
-      schedule[at & 63].ctrl[384*k + 3*s] |= cross_bits[s];
-      schedule[at & 63].ctrl[384*k + 3*s + 1] |= park_bits[2*s];
-      schedule[at & 63].ctrl[384*k + 3*s + 2] |= park_bits[2*s+1];
-    end
+    schedule[at & 63].ctrl[384*k +: 384] |= slice;
   endfunction
 
   // Plan a staging request of a wave at tile k, sampled at wave + 2k - 2
@@ -262,36 +261,37 @@ module hoya_bfn_tb;
 
   function automatic void check_outputs();
     word_t w;
+    logic valid;
+    logic [3:0] data;
     int latency;
     int count;
     expectation_t item;
 
     for (int p = 0; p < 256; p++) begin
       w = sb.east_q[p];
+      valid = east_valid_o[p];
+      data = east_data_o[4*p +: 4];
       valid_checks += !w.valid_x;
       data_checks += !w.data_x;
       valid_words += !w.valid_x && w.valid;
-      if (!w.valid_x && east_valid_o[p] !== w.valid)
-        fail($sformatf("east_valid_o[%0d] expected %0b seen %b", p, w.valid, east_valid_o[p]));
-      if (!w.data_x && east_data_o[4*p +: 4] !== w.data)
-        fail($sformatf("east_data_o[%0d] (valid %b) expected %h seen %h", p, east_valid_o[p], w.data, east_data_o[4*p +: 4]));
-      if (!w.valid_x && w.valid && !w.parked && !w.data_x && east_valid_o[p] === 1'b1
-          && east_data_o[4*p +: 4] === w.data) begin
+      if (!w.valid_x && valid !== w.valid)
+        fail($sformatf("east_valid_o[%0d] expected %0b seen %b", p, w.valid, valid));
+      if (!w.data_x && data !== w.data)
+        fail($sformatf("east_data_o[%0d] (valid %b) expected %h seen %h", p, valid, w.data, data));
+      if (!w.valid_x && w.valid && !w.parked && !w.data_x && valid === 1'b1 && data === w.data) begin
         latency = edge_number - int'(w.birth);
         if (latency > latency_max) latency_max = latency;
         if (latency < latency_min) latency_min = latency;
         latency_words++;
       end
-    end
 
-    // Check held data during bubbles
-    for (int p = 0; p < 256; p++) begin
+      // Check held data during bubbles
       if (core_mode != EDGE_RUN) seen_valid[p] = 1'b0;
-      else if (east_valid_o[p] === 1'b1) begin
+      else if (valid === 1'b1) begin
         seen_valid[p] = 1'b1;
-        last_valid_data[p] = east_data_o[4*p +: 4];
-      end else if (seen_valid[p] && east_data_o[4*p +: 4] !== last_valid_data[p]) begin
-        fail($sformatf("east_data_o[%0d] changed during a bubble: held %h seen %h", p, last_valid_data[p], east_data_o[4*p +: 4]));
+        last_valid_data[p] = data;
+      end else if (seen_valid[p] && data !== last_valid_data[p]) begin
+        fail($sformatf("east_data_o[%0d] changed during a bubble: held %h seen %h", p, last_valid_data[p], data));
       end
     end
 
@@ -304,15 +304,14 @@ module hoya_bfn_tb;
 
     // Check directed expectations
     for (int i = expectations.size() - 1; i >= 0; i--) begin
-      item = expectations[i];
-      if (item.edge_number == edge_number) begin
+      if (expectations[i].edge_number > edge_number) continue;
+      if (expectations[i].edge_number == edge_number) begin
+        item = expectations[i];
         if (east_valid_o[item.port] !== item.valid || (item.valid && east_data_o[4*item.port +: 4] !== item.data))
           fail($sformatf("%s: port %0d expected valid %0b data %h, seen valid %b data %h", item.what, item.port,
                          item.valid, item.data, east_valid_o[item.port], east_data_o[4*item.port +: 4]));
-        expectations.delete(i);
-      end else if (item.edge_number < edge_number) begin
-        expectations.delete(i);
       end
+      expectations.delete(i);
     end
 
     case_check();
@@ -452,13 +451,15 @@ module hoya_bfn_tb;
       if (ring_shift_i) ring_shifted = {ring_data_o, ring_shifted[31:1]};
       #(RING_PERIOD / 2) ring_clk = 1'b1;
       last_ring_edge_time = $realtime;
-      #0.001;
+
+      // Step the scoreboard in the edge's own time step
+      // It reads only inputs that the bench changes at least 50 ps away from a ring edge.
       for (int i = 3; i > 0; i--) ring_history[i] = ring_history[i-1];
       ring_history[0] = ring_rst_n;
       ring_mode = mode_of(ring_history);
       sb.ring_step(ring_shift_i, ring_update_i, ring_data_i, ring_mode, last_ring_edge_time);
       ring_edge++;
-      #(RING_PERIOD / 2 - 0.001) ring_clk = 1'b0;
+      #(RING_PERIOD / 2) ring_clk = 1'b0;
     end
   end
 
@@ -478,10 +479,13 @@ module hoya_bfn_tb;
     data = random_data();
     case (traffic)
       TRAFFIC_WORKLOAD: begin
-        for (int p = 0; p < 256; p++) send(wave, p, data[4*p +: 4]);
+        if (writable(wave)) begin
+          schedule[wave & 63].west_valid = '1;
+          schedule[wave & 63].west_data = data;
+        end
         for (int k = 0; k < 8; k++) begin
           cross_bits = {$urandom, $urandom, $urandom, $urandom};
-          for (int o = 0; o < 256; o++) park_bits[o] = ((o % 4) == ((n + k) % 4));
+          park_bits = {64{4'b0001 << ((n + k) % 4)}};
           put_ctrl(wave, k, cross_bits, park_bits);
           if (n >= 40 * DEPTH + 16) begin
             group = (5 * n + 3 * k) % 16;
@@ -604,23 +608,44 @@ module hoya_bfn_tb;
     ring_update_next = 1'b1;
     @(posedge ring_clk);
     ring_update_next = 1'b0;
+    ring_config = value[9:0];
     #0.01;
     shifted_out = ring_shifted;
+  endtask
+
+  // Capture the status with an update alone, which reapplies the configuration held in the chain
+  task automatic ring_capture();
+    @(posedge ring_clk);
+    ring_update_next = 1'b1;
+    @(posedge ring_clk);
+    ring_update_next = 1'b0;
   endtask
 
   function automatic bit [31:0] config_word(bit err_clear, bit [7:0] stg_en, bit net_en);
     return {22'b0, err_clear, stg_en, net_en};
   endfunction
 
-  // Capture the status now and read it with the next access
+  // Capture the status now and read it while writing value
   task automatic ring_status(bit [31:0] value, bit [7:0] flags, string what);
-    bit [31:0] ignored;
     bit [31:0] status;
-    ring_access(value, ignored);
-    ring_access(value, status);
+    bit [9:0] held;
+    ring_capture();
+    held = ring_config;
+    ring_access(value, status, 1'b1);
     if (status[31:24] !== BLOCK_ID) fail($sformatf("%s: block id %h", what, status[31:24]));
     if (status[23:16] !== flags) fail($sformatf("%s: error flags expected %h seen %h", what, flags, status[23:16]));
-    if (status[15:0] !== {6'b0, value[9:0]}) fail($sformatf("%s: configuration read %h", what, status[15:0]));
+    if (status[15:0] !== {6'b0, held}) fail($sformatf("%s: configuration read %h, expected %h", what, status[15:0], held));
+    note($sformatf("%s: ring reads %h", what, status));
+  endtask
+
+  // Write the next configuration and check the capture of the last update as it shifts out
+  task automatic ring_write(bit [31:0] value, string what);
+    bit [31:0] status;
+    bit [9:0] held;
+    held = ring_config;
+    ring_access(value, status);
+    if (status[31:24] !== BLOCK_ID) fail($sformatf("%s: block id %h", what, status[31:24]));
+    if (status[15:0] !== {6'b0, held}) fail($sformatf("%s: configuration read %h, expected %h", what, status[15:0], held));
     note($sformatf("%s: ring reads %h", what, status));
   endtask
 
@@ -707,10 +732,14 @@ module hoya_bfn_tb;
     if (latency_max != 18 || latency_min != 18) fail($sformatf("unparked crossing %0d to %0d cycles, expected 18", latency_min, latency_max));
     note("idle after full load");
     wait_edges(40);
-    idle_watch = 1'b1;
-    wait_edges(40);
-    idle_watch = 1'b0;
-    ring_status(config_word(1'b0, 8'hFF, 1'b1), 8'h00, "no schedule error under full load");
+    fork
+      begin
+        idle_watch = 1'b1;
+        wait_edges(40);
+        idle_watch = 1'b0;
+      end
+      ring_status(config_word(1'b0, 8'hFF, 1'b1), 8'h00, "no schedule error under full load");
+    join
   endtask
 
   // Run idle
@@ -1111,6 +1140,14 @@ module hoya_bfn_tb;
     put_read(wave + 5, k, 21, group, 16'h1 << lane);
   endtask
 
+  // Stage a bubble in every tile while no word is in flight
+  task automatic idle_tile_errors();
+    int wave;
+    wave = edge_number + 4;
+    for (int k = 0; k < 8; k++) put_write(wave, k, 13, pick(16), 16'h1 << pick(16));
+    wait_until(wave + 2 * 7 + 2);
+  endtask
+
   task automatic run_errors();
     bit [31:0] normal;
     bit [31:0] clearing;
@@ -1127,15 +1164,35 @@ module hoya_bfn_tb;
     flags_pending = 8'h00;
     config_pending = normal[9:0];
 
-    note("insertion onto a valid word, one tile at a time");
-    flags = 8'h00;
-    for (int k = 0; k < 8; k++) begin
-      flags[k] = 1'b1;
+    // Let the tiles whose number has bit b set err between two captures, after a reset that clears the flags
+    // Each tile but tile 0 gets its own pattern over three captures, and tile 0 errs in a fourth with tiles
+    // 1 to 3, so a flag raised by the wrong tile shows in some capture.
+    note("insertion onto a valid word, tiles chosen by the bits of their number");
+    for (int b = 0; b < 3; b++) begin
+      for (int k = 0; k < 8; k++) flags[k] = k[b];
       fork
-        ring_check(normal, flags, $sformatf("flags before the error in tile %0d", k));
-        displaced_group(k, 0, 16'hFFFF);
+        ring_check(normal, flags, (b == 0) ? "flags after legal staging"
+                                           : $sformatf("flags after errors in the tiles with bit %0d set", b - 1));
+        begin
+          if (b > 0) begin
+            core_reset(4, release_edge);
+            wait_until(release_edge + 3);
+          end
+          for (int k = 0; k < 8; k++) begin
+            if (!k[b]) continue;
+            displaced_group(k, 0, 16'hFFFF);
+            wait_edges(3);
+          end
+        end
       join
     end
+    fork
+      ring_check(normal, 8'hFF, "flags after errors in the tiles with bit 2 set");
+      for (int k = 0; k < 4; k++) begin
+        displaced_group(k, 0, 16'hFFFF);
+        wait_edges(3);
+      end
+    join
 
     note("errors on tile 7 while err_clear is set");
     ring_check(clearing, 8'hFF, "flags after insertion errors in every tile");
@@ -1149,15 +1206,15 @@ module hoya_bfn_tb;
     join
     ring_check(normal, 8'h00, "err_clear wins over new errors");
 
-    note("masked bubbles, one tile at a time");
-    flags = 8'h00;
-    for (int k = 0; k < 8; k++) begin
-      flags[k] = 1'b1;
-      fork
-        ring_check(normal, flags, $sformatf("flags before the masked bubble in tile %0d", k));
+    // The insertion errors above tie each flag to its tile, so one capture serves every tile here
+    note("masked bubbles in every tile");
+    fork
+      ring_check(normal, 8'hFF, "flags before the masked bubbles");
+      for (int k = 0; k < 8; k++) begin
         staged_bubble_group(k, 0, 16'hFFFF);
-      join
-    end
+        wait_edges(3);
+      end
+    join
 
     note("core reset clears the flags and keeps the SRAM");
     fork
@@ -1191,9 +1248,17 @@ module hoya_bfn_tb;
         end
       join
     end
-    ring_check(clearing, 8'hFF, "flags after the lane errors of pass 3");
+
+    // Leave a masked bubble as the last event of every tile, then clear the flags
+    // Each tile's err_o must fall after one step although nothing else runs its clock.
+    note("masked bubbles in otherwise idle tiles, then err_clear");
+    fork
+      ring_check(clearing, 8'hFF, "flags after the lane errors of pass 3");
+      idle_tile_errors();
+    join
     ring_check(normal, 8'h00, "err_clear set, flags captured before it crossed");
     ring_check(normal, 8'h00, "err_clear holds the flags clear");
+    ring_check(normal, 8'h00, "flags stay clear after err_clear falls");
   endtask
 
   task automatic ring_status_any(bit [31:0] value, string what);
@@ -1211,13 +1276,11 @@ module hoya_bfn_tb;
     bit [31:0] value;
     bring_up();
 
+    // Each access checks the capture of the update before it
     note("reset value");
-    ring_access(config_word(1'b0, 8'hFF, 1'b1), status);
-    if (status !== RING_RESET_VALUE) fail($sformatf("ring reset value %h, expected %h", status, RING_RESET_VALUE));
-
-    note("reserved bits read zero");
     value = config_word(1'b0, 8'hA5, 1'b1) | 32'hFFFF_FC00;
-    ring_status(value, 8'h00, "reserved bits");
+    ring_access(value, status);
+    if (status !== RING_RESET_VALUE) fail($sformatf("ring reset value %h, expected %h", status, RING_RESET_VALUE));
 
     note("traffic with staging while the configuration changes");
     density = 50;
@@ -1225,29 +1288,35 @@ module hoya_bfn_tb;
     park_limit = 16;
     stage_chance = 40;
     traffic = TRAFFIC_RANDOM;
-    wait_edges(60);
-    ring_status_any(config_word(1'b0, 8'hFF, 1'b0), "net_en cleared");
-    wait_edges(30);
-    ring_status_any(config_word(1'b0, 8'h0F, 1'b1), "staging on tiles 0 to 3");
-    ring_status_any(config_word(1'b0, 8'hF0, 1'b1), "staging on tiles 4 to 7");
-    ring_status_any(config_word(1'b1, 8'h00, 1'b1), "staging off, err_clear set");
-    ring_status_any(config_word(1'b0, 8'h5A, 1'b1), "staging on alternate tiles");
+    ring_access(config_word(1'b0, 8'hFF, 1'b0), status);
+    if (status[31:24] !== BLOCK_ID) fail($sformatf("reserved bits: block id %h", status[31:24]));
+    if (status[23:16] !== 8'h00) fail($sformatf("reserved bits: error flags expected 00 seen %h", status[23:16]));
+    if (status[15:0] !== {6'b0, value[9:0]}) fail($sformatf("reserved bits: configuration read %h", status[15:0]));
+    note($sformatf("reserved bits read zero: ring reads %h", status));
+    ring_write(config_word(1'b0, 8'h0F, 1'b1), "net_en cleared");
+    ring_write(config_word(1'b0, 8'hF0, 1'b1), "staging on tiles 0 to 3");
+    ring_write(config_word(1'b1, 8'h00, 1'b1), "staging on tiles 4 to 7");
+    ring_write(config_word(1'b0, 8'h5A, 1'b1), "staging off, err_clear set");
 
+    // Shift 32 bits with the update raised on the last, which must still shift
     note("update with shift high is a shift");
     for (int i = 0; i < 32; i++) begin
       ring_shift_next = 1'b1;
       ring_data_next = i == 0;
+      ring_update_next = i == 31;
       @(posedge ring_clk);
     end
-    ring_update_next = 1'b1;
-    @(posedge ring_clk);
     ring_shift_next = 1'b0;
     ring_update_next = 1'b0;
-    ring_wait(4);
-    wait_edges(40);
-    ring_status_any(config_word(1'b0, 8'hFF, 1'b1), "defaults again");
+    #0.01;
+    status = ring_shifted;
+    if (status[31:24] !== BLOCK_ID) fail($sformatf("staging on alternate tiles: block id %h", status[31:24]));
+    if (status[15:0] !== {6'b0, ring_config}) fail($sformatf("staging on alternate tiles: configuration read %h", status[15:0]));
+    note($sformatf("staging on alternate tiles: ring reads %h", status));
+    ring_access(config_word(1'b0, 8'hFF, 1'b1), status);
+    if (status !== 32'h0000_0001) fail($sformatf("update with shift high: chain reads %h, expected the shifted 00000001", status));
+    ring_write(config_word(1'b0, 8'hFF, 1'b1), "defaults again");
     traffic = TRAFFIC_NONE;
-    wait_edges(30);
   endtask
 
   // Reset the core in each cycle while a new error flag crosses to ring_clk
@@ -1296,7 +1365,7 @@ module hoya_bfn_tb;
       wait_edges(80 + pick(40));
       note("core reset in mid-traffic while the ring shifts");
       fork
-        ring_status_any(config_word(1'b0, 8'hFF, 1'b1), "ring during core reset");
+        ring_write(config_word(1'b0, 8'hFF, 1'b1), "ring during core reset");
         begin
           wait_edges(40 + pick(60));
           core_reset(4, release_edge);
@@ -1354,19 +1423,18 @@ module hoya_bfn_tb;
   endtask
 
   // Access the ring in its first accepted cycle after reset
-  task automatic ring_after_reset();
+  task automatic ring_after_reset(bit [31:0] value = config_word(1'b0, 8'hFF, 1'b1));
     bit [31:0] status;
     ring_shift_next = 1'b1;
     ring_data_next = 1'b0;
     @(posedge ring_clk);
     ring_shift_next = 1'b0;
     @(posedge ring_clk);
-    ring_access(config_word(1'b0, 8'hFF, 1'b1), status, 1'b1);
+    ring_access(value, status, 1'b1);
     if (status !== RING_RESET_VALUE) fail($sformatf("first ring access after ring reset reads %h, expected %h", status, RING_RESET_VALUE));
   endtask
 
   task automatic run_reset_ring();
-    bit [31:0] status;
     real update_time;
     bring_up();
     density = 60;
@@ -1382,11 +1450,11 @@ module hoya_bfn_tb;
     ring_wait(4);
     ring_rst_next = 1'b1;
     @(posedge ring_clk);
-    ring_after_reset();
 
+    // The access after each reset writes the update that the next reset follows
+    ring_after_reset(config_word(1'b1, 8'h3C, 1'b1));
     for (int offset = 0; offset < 6; offset++) begin
       note($sformatf("ring reset %0d core cycles after a configuration update", offset));
-      ring_access(config_word(1'b1, 8'h3C, 1'b1), status);
       update_time = last_ring_edge_time;
       while ($realtime < update_time + offset * core_period + 0.1) @(posedge core_clk);
       clear_of_ring_edge();
@@ -1395,10 +1463,10 @@ module hoya_bfn_tb;
       ring_wait(4);
       ring_rst_next = 1'b1;
       @(posedge ring_clk);
-      ring_after_reset();
+      ring_after_reset((offset < 5) ? config_word(1'b1, 8'h3C, 1'b1) : config_word(1'b0, 8'hFF, 1'b1));
       wait_edges(20);
     end
-    ring_status_any(config_word(1'b0, 8'hFF, 1'b1), "after ring resets");
+    ring_write(config_word(1'b0, 8'hFF, 1'b1), "after ring resets");
   endtask
 
   task automatic run_reset_both();
@@ -1412,7 +1480,7 @@ module hoya_bfn_tb;
     stage_chance = 40;
     traffic = TRAFFIC_RANDOM;
     wait_edges(100);
-    ring_status_any(config_word(1'b0, 8'hFF, 1'b1), "after random start");
+    ring_write(config_word(1'b0, 8'hFF, 1'b1), "after random start");
 
     note("both resets together in mid-traffic");
     wait_edges(30);
@@ -1429,7 +1497,7 @@ module hoya_bfn_tb;
       core_reset(4, release_edge);
     join
     wait_edges(100);
-    ring_status_any(config_word(1'b0, 8'hFF, 1'b1), "after both resets");
+    ring_write(config_word(1'b0, 8'hFF, 1'b1), "after both resets");
   endtask
 
   task automatic run_random();
@@ -1653,6 +1721,7 @@ module hoya_bfn_tb;
     idle_watch = 1'b0;
     idle_data = '0;
     ring_shifted = '0;
+    ring_config = CONFIG_RESET;
     last_ring_edge_time = 0.0;
     case_model_unknown = 0;
     traffic_start = 0;
