@@ -196,3 +196,40 @@ by the sign-off runs. Measured figures are recorded in runs/ and the README.
        2.01% (VDD) and 2.24% (VSS) at the SRAMs, so that grid was made denser
        (run record 007).
      - Top sign-off grid and drop, run records 006 and 007.
+   * - 16
+     - A later review of flat timing: the block's port budgets count from the
+       mean clock arrival over all its registers, 88% of them in the tiles,
+       and the routed tiles were clocked 12.9 ps ahead of the top's registers
+       at FF. Flat timing then read -2.8 ps of hold on ``ctrl_i`` into
+       ``u_ctrl_bus`` while the top alone passed.
+     - blocks sign-off
+     - The tree aims the tiles' trunk at FF, corrected for what the
+       global-route estimate misses, and the routed repair measures the
+       offset again on extracted wires and adds a buffer ahead of the trunk
+       or the register tree where it takes more than 0.6 of the ports' hold
+       room at FF or setup room at SS. The setup margins cover the tiles'
+       lag of about 10 ps at SS, which no trunk delay can remove because the
+       tile's latency scales more over the corners than the top's tree.
+     - ``make check-flat``, which reports and fails each class of path, run
+       records 008 and 011.
+   * - 17
+     - A later review of the top's hold cells: 20,234 of its 52,494 own cells
+       were hold cells, more than a third of them behind tile outputs and the
+       staging SRAM inputs.
+     - costs area and power
+     - The balance above took the top to 19,710 hold cells (1,431.5 um2). The
+       rest come from the inputs' 0 ps minimum delay, the derates on the
+       unshared clock paths of tile and top, and the SRAM's 50 ps hold. A
+       larger cut needs useful skew at the input registers and an early
+       branch of the tree to the SRAMs.
+     - ``make hold-cells``, run record 008.
+   * - 18
+     - A later review of the own checks' extraction: it did not load the
+       platform's layer resistances, which the technology LEF leaves out, so
+       the own flat, power and drop checks and the hand-off SPEF timed wires
+       with guessed resistances. The block's views then differed by up to
+       17 ps from timing of their own layouts.
+     - misses a target
+     - The extraction loads the platform's layer values.
+     - ``make check-views``, which holds every view to its layout, run
+       record 011.
