@@ -1,6 +1,6 @@
 name,figure,value
 bfn_tile,bench_bits_per_cycle,1024
-bfn_tile,bench_cycles,1095
+bfn_tile,bench_cycles,870
 bfn_tile,bench_idle_end_ns,328
 bfn_tile,bench_idle_start_ns,61
 bfn_tile,bench_latency_cycles,18
@@ -22,7 +22,7 @@ bfn_tile,synth_cells,21042
 bfn_tile,timed_endpoints,30534
 bfn_tile,wire_length_um,305146
 hoya_bfn,bench_bits_per_cycle,1024
-hoya_bfn,bench_cycles,1095
+hoya_bfn,bench_cycles,870
 hoya_bfn,bench_idle_end_ns,328
 hoya_bfn,bench_idle_start_ns,61
 hoya_bfn,bench_latency_cycles,18
@@ -31,17 +31,17 @@ hoya_bfn,bench_quarter_end_ns,344
 hoya_bfn,bench_quarter_start_ns,78
 hoya_bfn,bench_steady_end_ns,540
 hoya_bfn,bench_steady_start_ns,184
-hoya_bfn,cell_area_um2,6357.77
+hoya_bfn,cell_area_um2,6279.56
 hoya_bfn,core_area_um2,88518.2
 hoya_bfn,die_area_um2,89969.6
 hoya_bfn,excepted_endpoints,80
 hoya_bfn,exceptions,18
-hoya_bfn,hold_slack_ns,0.007761
+hoya_bfn,hold_slack_ns,0.007884
 hoya_bfn,max_delays_ns,10.8888
 hoya_bfn,period_ns,0.8888
-hoya_bfn,power_mw,302.344
-hoya_bfn,setup_slack_ns,0.009743
+hoya_bfn,power_mw,302.582
+hoya_bfn,setup_slack_ns,0.022876
 hoya_bfn,synth_cells,21330
 hoya_bfn,throughput_gbps,1152.12
 hoya_bfn,timed_endpoints,64790
-hoya_bfn,wire_length_um,336082
+hoya_bfn,wire_length_um,335440
