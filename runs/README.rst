@@ -109,3 +109,58 @@ file named in the first column.
      - +7.8
      - not counted
      - 0
+   * - `008 <008-clock-balance-and-flat-timing.rst>`_
+     - 4d1bd90
+     - top
+     - own checks (flat), five trial builds
+     - 50,525
+     - 6,279.6
+     - +20.4 (flow)
+     - 0
+     - +8.3 (flow)
+     - 2 gcell edges
+     - 0
+   * - `009 <009-mutants-and-bench-time.rst>`_
+     - after a4590c6
+     - both
+     - bench and mutants only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `010 <010-drc-coverage.rst>`_
+     - after a4590c6
+     - both
+     - drc only, further draws
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+   * - `011 <011-clean-signoff.rst>`_ (tile)
+     - a4590c6
+     - tile
+     - clean ``make signoff``, PASS
+     - 26,503
+     - 4,304.0
+     - +14.6
+     - 0
+     - +5.3
+     - 0
+     - 0
+   * - `011 <011-clean-signoff.rst>`_ (top)
+     - a4590c6
+     - top
+     - clean ``make signoff``, PASS
+     - 50,525
+     - 6,279.6
+     - +22.9
+     - 0
+     - +7.9
+     - 2 gcell edges
+     - 0
