@@ -403,6 +403,15 @@ signoff:
 	echo "signoff: own checks and sign-off runs done, status $$status"; \
 	exit $$status
 
+# Release runs of both levels on the signed-off layouts, against the
+# figures that make signoff recorded
+.PHONY: release
+release:
+	@status=0; \
+	signoff run signoff/bfn_tile.toml --release -j 4 || status=1; \
+	signoff run signoff/hoya_bfn.toml --release -j 4 || status=1; \
+	exit $$status
+
 # Function groups of both levels
 signoff-function:
 	signoff run signoff/bfn_tile.toml --only $(SIGNOFF_ONLY) --out $(BUILD)/signoff/bfn_tile_function

@@ -677,10 +677,11 @@ The testbench is the top's, ``hoya_bfn_tb``, and each run is selected with
    * - ``workload``
      - full load, as defined under `Power targets`_. It prints
        ``FIGURE bits_per_cycle`` and ``FIGURE latency_cycles`` and gives the
-       activity for power.
+       activity for power. After the full load it sends no valid words with
+       settings held, checking that no word repeats.
    * - ``idle``
-     - full load, then no valid words with settings held, checking that no
-       word repeats
+     - switch settings set once after reset, then no valid words with
+       settings held, for the idle power
    * - ``quarter``
      - 64 active ports, no parks and no staging
    * - ``park``
