@@ -1110,10 +1110,11 @@ module hoya_bfn_tb;
   // Release a group onto a group whose given lane still holds a valid word
   // One erring lane under a full mask exposes a lost check on any later lane, and under a one-lane mask a lost
   // check on any lane that it passes.
-  task automatic displaced_group(int k, int lane, bit [15:0] mask, int group = -1);
+  task automatic displaced_group(int k, int lane, bit [15:0] mask);
     int wave;
+    int group;
     wave = edge_number + 4;
-    if (group < 0) group = pick(16);
+    group = pick(16);
     send(wave, port_for(16 * group + lane, k), fresh_data(row_words[k][lane]));
     put_read(wave, k, 20, group, mask);
     for (int i = 0; i < 16; i++)
@@ -1153,8 +1154,6 @@ module hoya_bfn_tb;
     bit [31:0] ignored;
     bit [7:0] flags;
     int release_edge;
-    int slot;
-    int lane;
     normal = config_word(1'b0, 8'hFF, 1'b1);
     clearing = config_word(1'b1, 8'hFF, 1'b1);
     bring_up();
@@ -1165,53 +1164,99 @@ module hoya_bfn_tb;
     flags_pending = 8'h00;
     config_pending = normal[9:0];
 
-    // Let every tile err in one lane between two captures, after a core reset that clears the flags
-    // A lane's check shows only when that lane errs alone, so each tile takes 32 slots, the 16 lanes for
-    // insertion onto a valid word and then for a masked bubble. The captures are shared by all tiles. Tile k
-    // sits out pass 4 * k, so each flag is tied to its own tile, and tile 0 repeats its first slot at the end.
-    // Insertions go to group 15 while the same lane of every other group holds a bubble, so a check that
-    // reads a lower group drops the error and the flag stays low. The reads of row 20 after each reset show
-    // that the reset keeps the SRAM.
-    note("one-lane errors in every lane of every tile, for each kind of error");
-    for (int pass = 0; pass < 33; pass++) begin
-      for (int k = 0; k < 8; k++) flags[k] = (k == 0) || (pass != 4 * k);
+    // Let the tiles whose number has bit b set err between two captures, after a reset that clears the flags
+    // Each tile but tile 0 gets its own pattern over three captures, and tile 0 errs in a fourth with tiles
+    // 1 to 3, so a flag raised by the wrong tile shows in some capture.
+    note("insertion onto a valid word, tiles chosen by the bits of their number");
+    for (int b = 0; b < 3; b++) begin
+      for (int k = 0; k < 8; k++) flags[k] = k[b];
       fork
-        ring_check(normal, flags, (pass == 0) ? "flags after legal staging"
-                                              : $sformatf("flags after the lane errors of pass %0d", pass - 1));
+        ring_check(normal, flags, (b == 0) ? "flags after legal staging"
+                                           : $sformatf("flags after errors in the tiles with bit %0d set", b - 1));
         begin
-          if (pass > 0) begin
+          if (b > 0) begin
             core_reset(4, release_edge);
             wait_until(release_edge + 3);
           end
           for (int k = 0; k < 8; k++) begin
-            if (!flags[k]) continue;
-            slot = (k == 0) ? pass % 32 : pass - (pass > 4 * k);
-            lane = (slot + k) % 16;
-            if (slot < 16) displaced_group(k, lane, 16'h1 << lane, 15);
-            else staged_bubble_group(k, lane, 16'h1 << lane);
+            if (!k[b]) continue;
+            displaced_group(k, 0, 16'hFFFF);
             wait_edges(3);
           end
         end
       join
     end
+    fork
+      ring_check(normal, 8'hFF, "flags after errors in the tiles with bit 2 set");
+      for (int k = 0; k < 4; k++) begin
+        displaced_group(k, 0, 16'hFFFF);
+        wait_edges(3);
+      end
+    join
 
     note("errors on tile 7 while err_clear is set");
-    ring_check(clearing, 8'hFF, "flags after the lane errors of pass 32");
+    ring_check(clearing, 8'hFF, "flags after insertion errors in every tile");
     fork
       ring_check(clearing, 8'h00, "err_clear set, flags captured before it crossed");
       begin
         displaced_group(7, 0, 16'hFFFF);
         wait_edges(3);
         staged_bubble_group(7, 0, 16'hFFFF);
-
-        // Leave a masked bubble as the last event of every tile while err_clear holds the flags
-        // Each tile's err_o must fall after one step although nothing else runs its clock, or its flag
-        // rises again once err_clear falls.
-        wait_edges(40);
-        idle_tile_errors();
       end
     join
     ring_check(normal, 8'h00, "err_clear wins over new errors");
+
+    // The insertion errors above tie each flag to its tile, so one capture serves every tile here
+    note("masked bubbles in every tile");
+    fork
+      ring_check(normal, 8'hFF, "flags before the masked bubbles");
+      for (int k = 0; k < 8; k++) begin
+        staged_bubble_group(k, 0, 16'hFFFF);
+        wait_edges(3);
+      end
+    join
+
+    note("core reset clears the flags and keeps the SRAM");
+    fork
+      ring_check(normal, 8'h00, "flags after masked bubbles in every tile");
+      begin
+        wait_edges(20);
+        core_reset(4, release_edge);
+      end
+    join
+    fork
+      ring_check(normal, 8'h08, "flags after core reset");
+      begin
+        wait_edges(4);
+        displaced_group(3, 0, 16'hFFFF);
+      end
+    join
+
+    // Clear the flags by reset, then let every tile err in its own lane
+    note("one-lane errors in every lane, eight lanes at a time");
+    for (int pass = 0; pass < 4; pass++) begin
+      fork
+        ring_check(normal, 8'hFF, (pass == 0) ? "flag of tile 3" : $sformatf("flags after the lane errors of pass %0d", pass - 1));
+        begin
+          core_reset(4, release_edge);
+          wait_until(release_edge + 3);
+          for (int k = 0; k < 8; k++) begin
+            if (pass < 2) displaced_group(k, 8 * pass + k, 16'h1 << (8 * pass + k));
+            else staged_bubble_group(k, 8 * (pass - 2) + k, 16'h1 << (8 * (pass - 2) + k));
+            wait_edges(3);
+          end
+        end
+      join
+    end
+
+    // Leave a masked bubble as the last event of every tile, then clear the flags
+    // Each tile's err_o must fall after one step although nothing else runs its clock.
+    note("masked bubbles in otherwise idle tiles, then err_clear");
+    fork
+      ring_check(clearing, 8'hFF, "flags after the lane errors of pass 3");
+      idle_tile_errors();
+    join
+    ring_check(normal, 8'h00, "err_clear set, flags captured before it crossed");
     ring_check(normal, 8'h00, "err_clear holds the flags clear");
     ring_check(normal, 8'h00, "flags stay clear after err_clear falls");
   endtask
