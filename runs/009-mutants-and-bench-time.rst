@@ -8,8 +8,10 @@ covers a test for the one survivor that the block's ports can show, why each
 of the other six changes no port, and a bench that does the same runs and
 checks in 62% of the wall time and 72% of the CPU time. Everything here ran
 on the working tree after a4590c6. The RTL is unchanged. The bench changes
-are in ``tb/hoya_bfn_tb.sv`` and ``tb/bfn_tb_pkg.sv``, of which commit
-b7b2a07 holds an earlier state.
+are in ``tb/hoya_bfn_tb.sv`` and ``tb/bfn_tb_pkg.sv``. The bench that stands
+is that of commit b7b2a07, with which the clean sign-off run of run record
+011 passed: the later errors-run changes below were taken back, for the
+reason given under `Outcome`_.
 
 Survivors
 ---------
@@ -24,13 +26,18 @@ never read the flags captured after ``err_clear`` had fallen. The errors run
 now stages a bubble in every tile as that tile's last event while
 ``err_clear`` is set, and then reads the flags captured one ring access after
 ``err_clear`` falls, which must be clear. On mutant 100 it fails with
-``ring_data_o expected 0 seen 1`` from ring edge 378 on.
+``ring_data_o expected 0 seen 1`` from ring edge 378 on. This check went out
+again with the sweep (see `Outcome`_), and the bench of b7b2a07, which
+stands, caught mutant 100 in the default draw of run record 011.
 
 The six survivors at the top change only the staging SRAM's pins and the
 enables of clock gates. Sign-off's proof cuts the SRAM and the gate latches
 out and keeps their pins as outputs, so its logs end with ``Networks are not
 equivalent``, in frames 0 to 7. None of the six changes a port of the block
-from any start state, so no test can catch them.
+from any start state, so no test at the ports can catch them. The power
+check measures the SRAM enable rate at the SRAM pins (100% at full load,
+0% idle and at quarter load), but the bench has no assertion on those pins,
+which would catch 18, 90 and 107; that stays open.
 
 - 18 takes a read half with ``ren`` set and an empty ``rmask`` in tile 2.
   The request goes down the read stages with enable 1 and an empty mask, so
@@ -265,11 +272,36 @@ other runs differ from the After column by the load alone. Every run passes in V
 (``make sim``), and coverage stays at 209 of 209 lines and 17 of 17
 branches.
 
+Outcome
+-------
+
+The errors run with the lane sweep and the idle-tile check (commit 5656f22)
+was then checked by the continuous integration's mutant run of the block,
+on the default draw, and failed it::
+
+    FAIL  mutants      1 of 2 items passed, 475 s
+            fail control: 65 % (at least 70), 13 of 20 caught (5 others proved equivalent)
+            note: survivor 95 (control): rtl/bfn_lane_select.sv:72: the value after
+                  'if (stg_wmask_i[lane]) begin' stuck at 0 in 'stage_error | !staged.valid', ... u_tile0
+            note: survivor 100 (control): rtl/bfn_lane_select.sv:89: the value after
+                  'insert_error = insert_error | covered;' stuck at 0 ..., in the logic of u_tile0
+
+The sweep drops tile 0's masked-bubble and insertion errors from view: tile 0
+errs in every pass, so a lost error kind in tile 0 leaves its flag set by
+the other. The bench therefore returned to commit b7b2a07 (commit 3b5120b).
+With it the clean sign-off run killed 29 of 30 and 15 of 20 mutants at the
+top and 30 of 30 and 20 of 20 at the tile, so tile mutant 100 of the
+default draw is caught there too. Top mutant 104 of the second draw has no
+test that stands: a sweep that ties each error kind of every tile to a
+capture of its own is the open work.
+
 Failed or unchecked
 -------------------
 
-- The mutant check has not been repeated on the new bench, for either draw.
-  Mutant 104 was run alone as above.
+- Top mutant 104 of the second draw survives with the bench that stands.
+- The bench seconds of the After and Sweep columns belong to benches that
+  were taken back in part. The bench that stands took 20.7 s in the top's
+  sign-off of run record 011 and 22.0 s in the tile's.
 - A group bit of the insertion index held at 1 is not caught by the sweep,
   because its insertions use group 15.
 - ``make sim-random-start``, the simulator's four-state runs, the case
@@ -281,5 +313,4 @@ Failed or unchecked
 - The bench seconds were taken on a shared machine. The new bench has not
   run inside a whole sign-off, where the old one took 36.0 s.
 - The gate-level check (``gatesim``) was not run on the new bench.
-- ``bench_cycles`` is recorded in ``runs/signoff.csv`` as 1,095 and is now
-  870.
+- ``bench_cycles`` is now 870, as recorded by run record 011.
