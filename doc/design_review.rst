@@ -234,25 +234,24 @@ by the sign-off runs. Measured figures are recorded in runs/ and the README.
      - ``make check-views``, which holds every view to its layout, run
        record 011.
    * - 19
-     - A later review of the mutant survivors: a tile whose last event is a
-       schedule error could keep ``err_o`` high until its next word without
-       the bench seeing it, and a lost error check in one lane of one tile
-       showed only if that lane erred alone (tile mutant 100, and top
-       mutant 104 of a second draw, survived).
-     - misses a target (test gap)
-     - The ``errors`` run lets every tile err alone in every lane for both
-       kinds of error, and reads the flags after ``err_clear`` falls with
-       every tile idle. The remaining survivors change only SRAM pins or
-       clock gate enables, never a port, and run record 009 gives the reason
-       for each.
-     - ``errors``, and mutants with two draws on each level, run record 009.
+     - A later review of the mutant survivors: a lost error check in one lane
+       of one tile shows only if that lane errs alone, and top mutant 104 of
+       a second draw, which drops one lane's insertion check in tile 1,
+       survived.
+     - minor
+     - A lane sweep in the ``errors`` run caught 104 but let two control
+       mutants of tile 0 survive, so it was taken back, and 104 stays open.
+       The other survivors change only SRAM pins or clock gate enables, never
+       a port, and run record 009 gives the reason for each.
+     - Mutants with two draws on each level, run records 009 and 011.
    * - 20
      - A later review of the bench time: the bench took 36 s of the 40 s that
        sign-off allows for all its runs, and the gate-level and mutant checks
        repeat it, so a slower host could time out.
      - minor
-     - Ring accesses and flag captures are shared, and the scoreboard skips
-       idle tiles. The bench takes 21.5 s with the same runs and checks.
+     - Ring accesses are shared, and the scoreboard skips idle tiles and
+       checks each output in one pass. The bench takes 20.7 s with the same
+       runs and checks.
      - Sign-off bench check, run records 009 and 011.
    * - 21
      - A later review of the DRC check: the deck runs on a sample of windows,

@@ -106,10 +106,9 @@ Failed or unchecked
   above.
 - The DRC deck ran on 36 of the tile's 84 windows and 190 of the top's 950
   in this run. Run record 010 adds further draws.
-- The testbench changed after this run (commit 5656f22, run record 009),
-  in its ``errors`` run only. The release runs of both levels, which run
-  every check again on these layouts with that testbench, are in run
-  record 012.
+- The testbench changed after this run (commit 5656f22) and returned to
+  the state of this run (commit 3b5120b), as run record 009 says. The
+  release runs of run record 012 ran every check again on these layouts.
 - Mutant survivors at the top: 18 of the draw over all modules, and 90,
   101, 102, 107 and 108 of the control draw, named and explained in run
   record 009.
