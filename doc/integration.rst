@@ -12,8 +12,9 @@ block's power and static drop are in the power guide (*Hoya-BFN power and
 static drop*).
 
 Sizes, pin positions, chain lengths and timing figures below come from the
-routed layout of the current flow, and the tables of such figures say so in
-their titles. They change when the block is laid out again.
+signed-off layout of release 1.0, built and checked by the clean
+``make signoff`` run of run record 011, and the tables of such figures say
+so in their titles. They change when the block is laid out again.
 
 Hand-off views
 ==============
@@ -177,10 +178,10 @@ port. The SRAM has a typical
 view only, which the constraints derate by 10% at every corner.
 
 ``make check-flat`` times the routed block in this way at SS and FF in both
-modes, and reports the worst slack of each class of path. The layout figures
-of the functional mode are these, in ps.
+modes, and reports the worst slack of each class of path. The figures of the
+functional mode are these, in ps.
 
-.. list-table:: Flat timing of the routed block, functional mode (layout figures)
+.. list-table:: Flat timing of the routed block, functional mode (run record 011)
    :header-rows: 1
    :widths: 16 36 12 12 12 12
 
@@ -239,7 +240,7 @@ M1 to M7, and M8 and M9 carry only the supply straps. The abstract obstructs
 every layer from M1 to M9 over the whole block, so route nothing of the chip
 across it and reach each pin from outside its edge.
 
-.. list-table:: Signal pins by edge and layer (layout figures)
+.. list-table:: Signal pins by edge and layer (run record 011)
    :header-rows: 1
    :widths: 16 40 11 11 11 11
 
@@ -290,7 +291,7 @@ which is also the height of the tile's own pin behind them.
 Every south pin is on M5, on every second track (0.096 um) or further apart.
 From west to east the south edge holds the following groups.
 
-.. list-table:: South pins from west to east (layout figures)
+.. list-table:: South pins from west to east (run record 011)
    :header-rows: 1
    :widths: 26 74
 
@@ -317,7 +318,7 @@ straps. The straps are 2 um wide, VDD and VSS alternate, and the straps of
 one net repeat every 6.25 um (an eighth of the bump pitch). M9 runs
 north-south and M8 east-west.
 
-.. list-table:: Bump array over the block (layout figures)
+.. list-table:: Bump array over the block (run record 011)
    :header-rows: 1
    :widths: 40 60
 
@@ -421,7 +422,7 @@ registers by the tiles' internal insertion, so that the tiles' registers are
 balanced to the top's within a few ps at FF and run about 10 ps behind at SS.
 The flat reference therefore lies close to the block's own.
 
-.. list-table:: Mean clock arrival of core_clk at the registers, flat timing (layout figures)
+.. list-table:: Mean clock arrival of core_clk at the registers, flat timing (run record 011)
    :header-rows: 1
    :widths: 12 22 22 22 22
 
@@ -602,9 +603,9 @@ on exactly one chain and that the chains of one clock are balanced, and
 simulates a random pattern through all chains at once with ``scan_en`` at 1.
 Each scan output must repeat its scan input after as many cycles as the chain
 has flops, complemented for an odd length. The check tests no capture and no
-fault. Its results on the routed layout of the current flow are these.
+fault. Its results on the signed-off layout (run record 011) are these.
 
-.. list-table:: Scan check (layout figures)
+.. list-table:: Scan check (run record 011)
    :header-rows: 1
    :widths: 16 18 18 12 24 12
 

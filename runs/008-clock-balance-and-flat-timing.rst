@@ -71,21 +71,23 @@ record 005 (THREADS=8), and then ran ``make check-flat`` on it. Slack is the
 worst of the class in ps, in the functional mode. The first two trials were
 timed on the older extraction, which guessed the layer resistances.
 
-==========================  =========  =========  ========  ========  ======
-Trial                       Tiles less top (ps)    From ports          Inside
---------------------------  --------------------  ------------------  tiles
-                            SS         FF         SS setup  FF hold   FF hold
-==========================  =========  =========  ========  ========  ======
-8f6038b top                 -6.1       -12.2      +25.9     +0.5      +5.4
-routed balance at FF only   +13.2      0.0        +4.0      +10.9     +5.1
-tree aimed at FF            +10.3      -1.8       -1.1      +8.3      +5.1
-setup margins +10 ps        +12.5      +0.7       +7.2      +12.4     +5.4
-memory clock aimed 110 ps   +17.6      +1.1       -5.9      +14.2     +5.4
-share of room (commit)      +11.4      -1.0       +6.6      +6.3      +5.4
-==========================  =========  =========  ========  ========  ======
+==========================  ==========  ==========  ==========  =========  ==========
+Trial                       Tiles less  Tiles less  From ports  From       Inside
+                            top, SS     top, FF     SS setup    ports FF   tiles FF
+                                                                hold       hold
+==========================  ==========  ==========  ==========  =========  ==========
+8f6038b top                 -6.1        -12.2       +25.9       +0.5       +5.4
+routed balance at FF only   +13.2       0.0         +4.0        +10.9      +5.1
+tree aimed at FF            +10.3       -1.8        -1.1        +8.3       +5.1
+setup margins +10 ps        +12.5       +0.7        +7.2        +12.4      +5.4
+memory clock aimed 110 ps   +17.6       +1.1        -5.9        +14.2      +5.4
+share of room (commit)      +11.4       -1.0        +6.6        +6.3       +5.4
+==========================  ==========  ==========  ==========  =========  ==========
 
-Balancing at FF alone left the tiles 10 to 18 ps behind at SS, which took
-the ports' setup at SS below zero in two of four builds. The final rule
+Offsets are in ps, slacks the worst of the class in ps. Balancing at FF
+alone left the tiles 10 to 18 ps behind at SS, which took the ports' setup
+at SS below zero in two of four builds, and the flat check failed both
+(``FLAT FAIL: SS func setup from_ports -1.1 ps`` and ``-5.9 ps``). The final rule
 weighs both corners. In the committed build the routed offset took 0.58 of
 the room, so the routed repair added no buffer.
 
