@@ -164,3 +164,14 @@ file named in the first column.
      - +7.9
      - 2 gcell edges
      - 0
+   * - `012 <012-release.rst>`_
+     - 3b5120b
+     - both
+     - ``--release``, PASS on both levels
+     - 26,503 / 50,525
+     - 4,304.0 / 6,279.6
+     - +14.6 / +22.9
+     - 0
+     - +5.3 / +7.9
+     - as 011
+     - 0

@@ -13,53 +13,55 @@ integration are in [doc/integration.rst](doc/integration.rst).
 
 ![routed block](doc/images/hoya_bfn.png)
 
-**Status: not signed off.** The tile is signed off (SIGNOFF PASS). The top's
-whole sign-off passed 28 checks and failed only the static drop at the SRAMs
-(2.01% VDD, 2.24% VSS against 1.9%). Commit 8f6038b makes each SRAM's own
-grid denser, and a drop run of the rebuilt top then reads 1.60% and 1.57%,
-with routing and timing still passing; the whole top run on that layout is
-the next step. The RTL is frozen as of commit a4a3862 (tile die 55.404 x 135.270 um,
-block die 490.752 x 183.330 um): later RTL changes need a reason from a
-report, a review or a failing test, recorded in runs/.
+**Status: signed off, release 1.0.** One clean `make signoff` run of commit
+a4590c6, into an empty build folder, gave SIGNOFF PASS for `bfn_tile` (27
+checks) and `hoya_bfn` (28 checks), and every own check passed (run record
+011). [signoff/pending](signoff/pending) is empty. The release runs of both
+levels then ran every check again on the same layouts, against the recorded
+figures (run record 012). The release note is
+[doc/release.rst](doc/release.rst), and the power and drop figures are in
+[doc/power.rst](doc/power.rst). The RTL is frozen as of commit a4a3862
+(tile die 55.404 x 135.270 um, block die 490.752 x 183.330 um).
 
 ## Targets and results
 
-Layout figures come from the sign-off runs of the layouts built at commit
-17000c3 (top) and 3ae9966 (tile), recorded in [runs/](runs/README.rst); the commit of each
-run is in its record. Own checks ran on the same layouts.
+Every figure below comes from the clean `make signoff` run of commit a4590c6
+(run record 011) unless the row names another run. The table of all runs
+is in [runs/](runs/README.rst).
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
 | Throughput | 1,024 bits a cycle, 1.15 Tb/s | 1,024 bits a cycle, 1,152 Gb/s | sign-off bench, workload run |
 | Unparked latency | at most 19 cycles | 18 cycles | sign-off bench, workload run |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | tile run, runs/005 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 28 passed, ir failed (fixed grid measured in runs/007) | top run, runs/006 |
-| Tile cells | about 23,000 placed, 46,000 ceiling | 26,503 placed, 21,042 synthesized | tile run |
-| Top own cells | about 16,000, 32,000 ceiling | 52,494 placed (20,234 of them hold cells), 21,330 synthesized | top run |
-| Setup at SS, func | not negative | tile +14.6 ps, top +9.7 ps | sign-off, SS |
-| Hold at FF, func | not negative | tile +5.3 ps, top +7.8 ps | sign-off, FF |
-| Flat timing, whole block | not negative | SS setup +8.4 ps; FF hold -2.8 ps on top input ports, +16.0 ps across tile edges | `make check-flat` |
-| Tile outline | 2.5:1 at 52% | 53.244 x 133.110 um core, 2.50:1, 52.2% at floorplan | tile run, `make checks` |
-| Block outline | channels at most 10 um | 490.752 x 183.330 um, channels 2.052 um | top run |
-| SLVT share | at most 25% of cells | block 12.0% (tile 11.7%, top 13.1%) | `make checks` |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | tile sign-off |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | top sign-off |
+| Tile cells | about 23,000 placed, 46,000 ceiling | 26,503 placed, 21,042 synthesized | tile sign-off |
+| Top own cells | about 16,000, 32,000 ceiling | 50,525 placed (19,710 of them hold cells), 21,330 synthesized | top sign-off, `make hold-cells` |
+| Setup at SS, func | not negative | tile +14.6 ps, top +22.9 ps | sign-off, SS |
+| Hold at FF, func | not negative | tile +5.3 ps, top +7.9 ps | sign-off, FF |
+| Flat timing, whole block | every class not negative | SS setup +6.6 ps (from ports), FF hold +5.4 ps (inside tiles), +6.3 ps (from ports) | `make check-flat` |
+| Timing views | within 5 ps optimistic | tile 2.98 ps, block 0.59 ps worst | `make check-views` |
+| Tile outline | 2.5:1 at 52%, at most 7,500 um2 | 53.244 x 133.110 um core, 2.50:1, 52.2% at floorplan, die 7,494.5 um2 | tile sign-off, `make checks` |
+| Block outline | channels at most 10 um, at most 90,000 um2 | 490.752 x 183.330 um (89,969.6 um2), channels 2.052 um | top sign-off |
+| SLVT share | at most 25% of cells | block 12.3% (tile 11.7%, top 14.9%) | `make checks` |
 | Flops behind clock gates | at least 95% | 99.93% | `make checks` |
 | Idle power ratio | at most 15% of full load | 1.2% | `make check-power`, TT |
-| Quarter-load power ratio | at most 40% of full load | 36.5% | `make check-power`, TT |
-| Static drop, tile | 0.5% at full load | 0.24% from the M7 feed points | tile run |
-| Static drop, top | 1.9% at full load | 2.01% VDD, 2.24% VSS; 1.60% and 1.57% with the grid of 8f6038b (drop run only) | top run |
-| Static drop, block at 1.25x full load | 3% per rail | VDD 2.78%, VSS 2.86% | `make check-ir`, TT |
+| Quarter-load power ratio | at most 40% of full load | 36.4% | `make check-power`, TT |
+| Static drop, tile | 0.5% at full load | 0.241% VDD, 0.244% VSS, from the M7 feed points | tile sign-off |
+| Static drop, top | 1.9% at full load | 1.598% VDD, 1.574% VSS, at the SRAMs (estimate) | top sign-off |
+| Static drop, block at 1.25x full load | 3% per rail | VDD 2.014%, VSS 2.081% (estimate) | `make check-ir`, TT |
 | Scan | 4 chains a tile, 33 at the block | all 37 chains shift, 1,865 to 1,866 flops a block chain | `make checks` |
 | Four-state reset | no control output unknown | 0 unknown samples, RTL and netlists | `make checks` |
-| Coverage, mutants | 90%; 85% and 70% of mutants | 100% lines and branches; top 29 of 30 and 15 of 20 in control logic, tile 30 of 30 and 19 of 20 | sign-off |
+| Coverage, mutants | 90%; 85% and 70% of mutants | 100% lines and branches; top 29 of 30 and 15 of 20, tile 30 of 30 and 20 of 20 | sign-off |
+| Bench time | all runs within 40 s | top 20.7 s, tile 22.0 s | sign-off bench |
 
-Open items stand in [signoff/pending](signoff/pending) with their figures.
-Besides the top's drop, flat timing of the whole block reads -2.8 ps of hold
-at FF on the top's `ctrl_i` inputs, because the flat run measures the port
-budgets from a mean clock arrival that includes the tiles' registers; paths
-across the tiles' edges keep +16.0 ps. The bench takes 36 s of the 40 s that
-sign-off allows for all runs together. Sign-off's DRC deck ran on a sample of
-windows (36 of 84 for the tile, 190 of 950 for the top), and the SRAM has a
-typical-only timing view, so paths through it and its power are estimates.
+Known limitations are listed with their figures in the release note. The
+DRC deck runs on a sample of windows: all 84 of the tile's were checked over
+ten draws, and 294 of the top's 950 over three (run record 010), with no
+marker. The staging SRAM has a typical-only view, so the paths through it,
+its power and the top's drop are estimates. The top's hold cells come
+mainly from the inputs' 0 ps minimum delay and from clock paths that tile
+and top do not share (run record 008).
 
 ## Building and testing
 
@@ -74,11 +76,17 @@ synthesized netlist equal to the RTL and the placed netlist equal to the
 synthesized one, holds the placed tile to its floorplan and scan targets, and
 runs the early constraint checks on both levels. It takes about 20 minutes.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS, runs the
-sign-off command on the tile and then on the top, and runs every own check
-(`checks`, `check-floorplan-final`, `check-power`, `check-ir`, `check-flat`)
-and `handoff`, which collects the hand-off views. A layout stage runs again
-only when the content of its inputs changes; results go to `build/`.
+`make signoff` rebuilds both levels from a clean checkout to GDS (about 5
+minutes on 8 threads), runs the sign-off command on the tile and then on the
+top with `--record`, which writes their figures into `runs/signoff.csv`,
+and runs every own check (`checks`, `check-floorplan-final`, `check-power`,
+`check-ir`, `check-flat`, `block-views`, `check-views`, `hold-cells`) and
+`handoff`, which collects the hand-off views of both levels. It took 108
+minutes in run record 011. `make release` then runs the sign-off command
+with `--release` on both levels, against the recorded figures.
+`make power-tables` and `make scan-table` regenerate the tables of the power
+guide and the scan chains from the results. A layout stage runs again only
+when the content of its inputs changes; results go to `build/`.
 
 You need the installed `signoff` command, which is the project's sign-off,
 OpenROAD, Yosys, Verilator, KLayout, Python 3 and the ASAP7 platform of
