@@ -35,6 +35,7 @@ is in [runs/](runs/README.rst).
 | Unparked latency | at most 19 cycles | 18 cycles | sign-off bench, workload run |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | tile sign-off |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | top sign-off |
+| Release runs | `--release` passes | SIGNOFF PASS, tile 29 checks, top 30 checks | run record 012, commit 3b5120b |
 | Tile cells | about 23,000 placed, 46,000 ceiling | 26,503 placed, 21,042 synthesized | tile sign-off |
 | Top own cells | about 16,000, 32,000 ceiling | 50,525 placed (19,710 of them hold cells), 21,330 synthesized | top sign-off, `make hold-cells` |
 | Setup at SS, func | not negative | tile +14.6 ps, top +22.9 ps | sign-off, SS |
