@@ -55,7 +55,7 @@ def write_wrapper(declarations, design, path):
 
 
 def write_constraints(source, path):
-    """Copy of the constraints without driving cells and the budget helper"""
+    """Copy of the constraints without driving cells and the budget procedure"""
     with open(source) as handle:
         lines = handle.read().splitlines()
     kept = [line for line in lines
