@@ -104,6 +104,14 @@ package bfn_tb_pkg;
     return (o == PORTS - 1) ? o : (2 * o) % (PORTS - 1);
   endfunction
 
+  // Find the tile of a staging SRAM from its instance path, which holds u_stage_ramN in the RTL and in both netlists
+  function automatic int sram_tile(string path);
+    for (int i = path.len() - 10; i >= 0; i--) begin
+      if (path.substr(i, i + 8) == "stage_ram" && path[i+9] >= "0" && path[i+9] <= "7") return path[i+9] - "0";
+    end
+    return -1;
+  endfunction
+
   class bfn_scoreboard;
 
     // Core domain registers
@@ -151,6 +159,10 @@ package bfn_tb_pkg;
     bit busy [TILES];
 
     // SRAM enables of the last edge
+    // The plans give the SRAM pins of that edge, which come from the staging registers and so do not see a
+    // reset on the same edge.
+    bit [1:0] ram_read_plan [TILES];
+    bit [1:0] ram_write_plan [TILES];
     bit ram_read_en [TILES];
     bit ram_write_en [TILES];
     bit [15:0] ram_read_lanes [TILES];
@@ -165,6 +177,8 @@ package bfn_tb_pkg;
       for (int p = 0; p < PORTS; p++) east_of[p] = shuffle(p);
       for (int k = 0; k < TILES; k++) begin
         busy[k] = 1'b1;
+        ram_read_plan[k] = NO;
+        ram_write_plan[k] = NO;
         crossing[k] = '0;
         park[k] = '0;
         err_flag[k] = MAYBE;
@@ -359,6 +373,7 @@ package bfn_tb_pkg;
       slot = (edge_number - 2) & 7;
       for (int k = 0; k < TILES; k++) begin
         req = request[k][slot];
+        ram_read_plan[k] = req.read_take;
         ram_read_en[k] = !reset && req.read_take != NO;
         ram_read_lanes[k] = ram_read_en[k] ? req.rmask : '0;
         if (ram_read_en[k]) begin
@@ -382,6 +397,7 @@ package bfn_tb_pkg;
       slot = (edge_number - 5) & 7;
       for (int k = 0; k < TILES; k++) begin
         req = request[k][slot];
+        ram_write_plan[k] = req.write_take;
         ram_write_en[k] = req.write_take != NO;
         ram_write_lanes[k] = ram_write_en[k] ? req.wmask : '0;
         if (ram_write_en[k]) begin

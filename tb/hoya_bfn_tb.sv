@@ -121,6 +121,17 @@ module hoya_bfn_tb;
   int latency_min;
   int latency_words;
   int sram_enable_steps;
+  logic sram_wen_seen [8];
+  logic sram_ren_seen [8];
+  int sram_write_base [8];
+  int sram_read_base [8];
+  bit [1:0] sram_write_plan [8];
+  bit [1:0] sram_read_plan [8];
+  int sram_first_edge;
+  int sram_unsure_until;
+  longint sram_checks;
+  int sram_index [8];
+  bit sram_found;
   longint valid_checks;
   longint data_checks;
   longint valid_words;
@@ -354,6 +365,70 @@ module hoya_bfn_tb;
     end
   endfunction
 
+  // Compare one SRAM port's enable and clock edges on the last edge with the plan
+  function automatic void check_sram_port(int k, string what, bit [1:0] plan, logic enable, int clocks);
+    bit done;
+    bit idle;
+    string expected;
+    done = (enable === 1'b1 && clocks == 1);
+    idle = (enable === 1'b0 && clocks == 0);
+    sram_checks++;
+    if (plan == YES && done) return;
+    if (plan == NO && idle) return;
+    if (plan == MAYBE && (done || idle)) return;
+    if (plan == YES) expected = "an access";
+    else if (plan == NO) expected = "none";
+    else expected = "either";
+    fail($sformatf("SRAM %0d %s enable %b with %0d clock edges on edge %0d, planned %s", k, what, enable, clocks,
+                   edge_number - 1, expected));
+  endfunction
+
+  // Find each tile's staging SRAM among the model's instances
+  function automatic void find_srams();
+    int count [8];
+    int k;
+    for (k = 0; k < 8; k++) begin
+      sram_index[k] = -1;
+      count[k] = 0;
+    end
+    if (fakeregfile_64x64_pins::instances > fakeregfile_64x64_pins::MAX_INSTANCES)
+      fail($sformatf("%0d SRAM instances, more than the model can follow", fakeregfile_64x64_pins::instances));
+    for (int i = 0; i < fakeregfile_64x64_pins::instances && i < fakeregfile_64x64_pins::MAX_INSTANCES; i++) begin
+      k = sram_tile(fakeregfile_64x64_pins::name[i]);
+      if (k < 0) begin
+        fail($sformatf("SRAM %s belongs to no tile", fakeregfile_64x64_pins::name[i]));
+        continue;
+      end
+      sram_index[k] = i;
+      count[k]++;
+    end
+    for (k = 0; k < 8; k++)
+      if (count[k] != 1) fail($sformatf("%0d staging SRAMs found for tile %0d, expected 1", count[k], k));
+    sram_found = 1'b1;
+  endfunction
+
+  // Check the SRAM pins of the last edge, then sample them for the coming one
+  // The pins are checked from the edge after the first reset, and not for five edges after an edge that may
+  // or may not have seen reset.
+  function automatic void check_sram_pins();
+    int i;
+    if (!sram_found) find_srams();
+    for (int k = 0; k < 8; k++) begin
+      i = sram_index[k];
+      if (i < 0) continue;
+      if (sram_first_edge >= 0 && edge_number - 1 >= sram_first_edge && edge_number - 1 > sram_unsure_until) begin
+        check_sram_port(k, "write", sram_write_plan[k], sram_wen_seen[k],
+                        fakeregfile_64x64_pins::write_clocks[i] - sram_write_base[k]);
+        check_sram_port(k, "read", sram_read_plan[k], sram_ren_seen[k],
+                        fakeregfile_64x64_pins::read_clocks[i] - sram_read_base[k]);
+      end
+      sram_write_base[k] = fakeregfile_64x64_pins::write_clocks[i];
+      sram_read_base[k] = fakeregfile_64x64_pins::read_clocks[i];
+      sram_wen_seen[k] = fakeregfile_64x64_pins::wen[i];
+      sram_ren_seen[k] = fakeregfile_64x64_pins::ren[i];
+    end
+  endfunction
+
   // Drive the core ports and step the scoreboard
 
   function automatic void drive_core();
@@ -361,6 +436,8 @@ module hoya_bfn_tb;
     drive_t seen;
     bit raw;
     int slot;
+
+    check_sram_pins();
 
     slot = edge_number & 63;
     planned = schedule[slot];
@@ -407,6 +484,12 @@ module hoya_bfn_tb;
     core_history[0] = core_rst_n;
     core_mode = mode_of(core_history);
     sb.core_step(seen, core_mode, $realtime + core_low, edge_number);
+    for (int k = 0; k < 8; k++) begin
+      sram_write_plan[k] = sb.ram_write_plan[k];
+      sram_read_plan[k] = sb.ram_read_plan[k];
+    end
+    if (core_mode == EDGE_RESET && sram_first_edge < 0) sram_first_edge = edge_number + 1;
+    if (core_mode == EDGE_AMBIGUOUS) sram_unsure_until = edge_number + 5;
 
     // Check SRAM enables against staging steps
     for (int k = 0; k < 8; k++) begin
@@ -661,6 +744,8 @@ module hoya_bfn_tb;
     note($sformatf("%0d valid bits and %0d data words compared, %0d valid words seen", valid_checks, data_checks, valid_words));
     for (int k = 0; k < 8; k++)
       if (sb.err_steps[k] != 0) note($sformatf("tile %0d flagged %0d schedule errors", k, sb.err_steps[k]));
+    note($sformatf("%0d SRAM port checks against the plan", sram_checks));
+    if (sram_checks == 0) fail("no SRAM port was checked");
     if (sb.bench_faults != 0) begin
       $display("BENCH FAIL %s: %0d inputs presented on edges that the bench must keep quiet", test_name, sb.bench_faults);
       failures++;
@@ -1715,6 +1800,10 @@ module hoya_bfn_tb;
     measured_bits = 0;
     latency_words = 0;
     sram_enable_steps = 0;
+    sram_first_edge = -1;
+    sram_unsure_until = -1;
+    sram_checks = 0;
+    sram_found = 1'b0;
     valid_checks = 0;
     data_checks = 0;
     valid_words = 0;
