@@ -570,6 +570,7 @@ module hoya_bfn_tb;
           cross_bits = {$urandom, $urandom, $urandom, $urandom};
           park_bits = {64{4'b0001 << ((n + k) % 4)}};
           put_ctrl(wave, k, cross_bits, park_bits);
+          planned_cross[k] = cross_bits;
           if (n >= 40 * DEPTH + 16) begin
             group = (5 * n + 3 * k) % 16;
             put_write(wave, k, wave % 64, group, 16'hFFFF);
@@ -827,14 +828,24 @@ module hoya_bfn_tb;
     join
   endtask
 
+  // Run full load until every data, park and staging register holds a word, then stop the words and drain
+  // Staging starts 40 * DEPTH + 16 waves in and writes every row and group of each SRAM within 64 waves.
+  // The settings of the last wave stay in the control-bus registers.
+  task automatic fill_and_drain();
+    traffic_start = edge_number + 2;
+    traffic = TRAFFIC_WORKLOAD;
+    note("full load until every register holds a known word");
+    wait_until(traffic_start + 40 * DEPTH + 16 + 72);
+    traffic = TRAFFIC_NONE;
+    note("words stopped, last settings held");
+    wait_edges(40);
+  endtask
+
   // Run idle
 
   task automatic run_idle();
-    int wave;
     bring_up();
-    wave = edge_number + 2;
-    for (int k = 0; k < 8; k++) put_ctrl(wave, k, {$urandom, $urandom, $urandom, $urandom}, '0);
-    wait_edges(24);
+    fill_and_drain();
     idle_watch = 1'b1;
     $display("FIGURE idle_start_ns %0d", int'($realtime));
     note("settings held, no valid words");
@@ -859,7 +870,7 @@ module hoya_bfn_tb;
         active++;
       end
     end
-    for (int k = 0; k < 8; k++) planned_cross[k] = '0;
+    fill_and_drain();
     traffic_start = edge_number + 2;
     traffic = TRAFFIC_QUARTER;
     note("64 ports active, no parks, idle switches held");
