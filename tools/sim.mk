@@ -126,3 +126,25 @@ sim-cases-poppy: $(SIM_DIR)/poppy.f
 
 sim-clean:
 	rm -rf $(SIM_DIR)
+
+# Show that the bench refuses a design whose SRAM enables leave the plan:
+# tile 2's second read stage is held enabled in a copy of the staging control.
+# Assertions are left out, as in the mutant runs, because the design's own
+# assertion on an empty read mask would stop the run first.
+SIM_BAD_DIR  := $(SIM_DIR)/bad
+SIM_BAD_CASE := tests/cases/sram_read_enable_stuck.sed
+.PHONY: sim-sram-bad
+sim-sram-bad:
+	@mkdir -p $(SIM_BAD_DIR)
+	sed -f $(SIM_BAD_CASE) rtl/bfn_stage_ctrl.sv > $(SIM_BAD_DIR)/bfn_stage_ctrl.sv
+	@! cmp -s rtl/bfn_stage_ctrl.sv $(SIM_BAD_DIR)/bfn_stage_ctrl.sv || { echo "sim-sram-bad: the edit changed nothing"; exit 1; }
+	$(VERILATOR) $(VERILATOR_FLAGS) --no-assert -Mdir $(SIM_BAD_DIR)/verilator \
+	  $(subst rtl/bfn_stage_ctrl.sv,$(SIM_BAD_DIR)/bfn_stage_ctrl.sv,$(SIM_SOURCES)) > $(SIM_BAD_DIR)/verilator_build.log 2>&1 \
+	  || (tail -40 $(SIM_BAD_DIR)/verilator_build.log; exit 1)
+	@$(SIM_BAD_DIR)/verilator/V$(SIM_TOP) +test=staging +period_ns=$(SIM_PERIOD) > $(SIM_BAD_DIR)/staging.log 2>&1; \
+	$(call sim_verdict,$(SIM_BAD_DIR)/staging.log); \
+	if [ $$verdict = pass ]; then echo "sim-sram-bad: the bench passed the bad design"; exit 1; fi; \
+	if ! grep -q "SRAM 2 read enable" $(SIM_BAD_DIR)/staging.log; then \
+	  echo "sim-sram-bad: failed without an SRAM pin mismatch, see $(SIM_BAD_DIR)/staging.log"; exit 1; fi; \
+	grep -m 2 "SRAM 2 read enable" $(SIM_BAD_DIR)/staging.log; \
+	echo "sim-sram-bad: refused as expected"
