@@ -345,19 +345,87 @@ tile-feed:
 # abstracts and timing views, extracted parasitics and the constraints.
 HANDOFF = $(BUILD)/handoff
 .PHONY: handoff
-handoff: block-views
+handoff: block-views handoff-sdc
 	@mkdir -p $(HANDOFF)/bfn_tile $(HANDOFF)/hoya_bfn $(CHECKS)/parasitics
 	$(call parasitics,bfn_tile,$(BUILD)/bfn_tile/final/bfn_tile.def,$(HANDOFF)/bfn_tile/bfn_tile.spef,)
 	$(call parasitics,hoya_bfn,$(BUILD)/hoya_bfn/final/hoya_bfn.def,$(HANDOFF)/hoya_bfn/hoya_bfn.spef,$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef $(TILE_LEF))
 	cp $(BUILD)/bfn_tile/final/bfn_tile.gds $(BUILD)/bfn_tile/final/bfn_tile.def $(BUILD)/bfn_tile/final/bfn_tile.odb \
 	  $(BUILD)/bfn_tile/final/bfn_tile.v \
 	  $(TILE_VIEWS)/bfn_tile.lef $(TILE_VIEWS)/bfn_tile_SS.lib $(TILE_VIEWS)/bfn_tile_TT.lib $(TILE_VIEWS)/bfn_tile_FF.lib \
-	  constraints/bfn_tile_func.sdc constraints/bfn_tile_shift.sdc $(HANDOFF)/bfn_tile/
+	  $(HANDOFF)/bfn_tile/
 	cp $(BUILD)/hoya_bfn/final/hoya_bfn.gds $(BUILD)/hoya_bfn/final/hoya_bfn.def $(BUILD)/hoya_bfn/final/hoya_bfn.odb \
 	  $(BUILD)/hoya_bfn/final/hoya_bfn.v \
 	  $(BLOCK_VIEWS)/hoya_bfn.lef $(BLOCK_VIEWS)/hoya_bfn_SS.lib $(BLOCK_VIEWS)/hoya_bfn_TT.lib $(BLOCK_VIEWS)/hoya_bfn_FF.lib \
-	  constraints/hoya_bfn_func.sdc constraints/hoya_bfn_shift.sdc $(HANDOFF)/hoya_bfn/
+	  $(HANDOFF)/hoya_bfn/
+	rm -f $(HANDOFF)/bfn_tile/*.sdc $(HANDOFF)/hoya_bfn/*.sdc
+	cp $(HANDOFF_SDC)/bfn_tile_*.sdc $(HANDOFF)/bfn_tile/
+	cp $(HANDOFF_SDC)/hoya_bfn_*.sdc $(HANDOFF)/hoya_bfn/
 	@echo "handoff: views in $(HANDOFF)"
+
+# Constraints that stand without the sign-off installation: the flow's own,
+# with the register that at_mean_arrival chose in a session of each corner
+# on the routed level and its parasitics written out. A mode whose
+# registers are alike at every corner gets one file, else one a corner.
+HANDOFF_SDC = $(CHECKS)/handoff_sdc
+HANDOFF_CORNERS = SS TT FF
+TILE_FINAL_DEF = $(BUILD)/bfn_tile/final/bfn_tile.def
+TOP_FINAL_DEF = $(BUILD)/hoya_bfn/final/hoya_bfn.def
+TOP_MACRO_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef $(TILE_LEF)
+TOP_MACRO_LIBS = $(ASAP7_NLDM)/fakeregfile_64x64.lib $(TILE_VIEWS)/bfn_tile_{corner}.lib
+
+# Write the constraints of level $(1) in mode $(2) from DEF $(3) and SPEF
+# $(4), with macro abstracts $(5) and views $(6).
+define handoff_sdc
+	@rm -f $(HANDOFF_SDC)/$(1)_$(2).sdc $(HANDOFF_SDC)/$(1)_$(2)_*.sdc
+	@for corner in $(HANDOFF_CORNERS); do \
+	  written=$(HANDOFF_SDC)/corners/$(1)_$(2)_$$corner.sdc; \
+	  CHECK_CORNER=$$corner CHECK_DEF=$(3) CHECK_SPEF=$(4) CHECK_LEFS="$(5)" CHECK_LIBERTY="$(subst {corner},$$corner,$(6))" \
+	  CHECK_SDC=constraints/$(1)_$(2).sdc CHECK_RESULT=$$written \
+	    $(ANALYSIS_TIMER) flow/checks/handoff_sdc.tcl > $${written%.sdc}.log 2>&1 || \
+	    { tail -5 $${written%.sdc}.log; exit 1; }; \
+	  grep "^handoff-sdc: .* reference" $${written%.sdc}.log; \
+	done
+	@cd $(HANDOFF_SDC)/corners; \
+	alike=1; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  cmp -s <(grep -v "^# Reference registers" $(1)_$(2)_$(firstword $(HANDOFF_CORNERS)).sdc) \
+	    <(grep -v "^# Reference registers" $(1)_$(2)_$$corner.sdc) || alike=0; \
+	done; \
+	if [ $$alike = 1 ]; then \
+	  sed "s/^# Reference registers measured at .*/# Reference registers measured at $(HANDOFF_CORNERS) alike/" \
+	    $(1)_$(2)_$(firstword $(HANDOFF_CORNERS)).sdc > ../$(1)_$(2).sdc; \
+	  echo "handoff-sdc: $(1) $(2): same registers at $(HANDOFF_CORNERS), one file"; \
+	else \
+	  cp $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(2)_$(corner).sdc) ..; \
+	  echo "handoff-sdc: $(1) $(2): registers differ between corners, one file a corner"; \
+	fi
+endef
+
+.PHONY: handoff-sdc check-handoff-sdc check-handoff-sdc-bad
+handoff-sdc:
+	@for file in $(TILE_FINAL_DEF) $(TOP_FINAL_DEF) $(TILE_SPEF) $(TOP_SPEF); do \
+	  test -f $$file || { echo "handoff-sdc: no $$file (parasitics come from make check-parasitics)"; exit 1; }; \
+	done
+	@mkdir -p $(HANDOFF_SDC)/corners
+	$(call handoff_sdc,bfn_tile,func,$(TILE_FINAL_DEF),$(TILE_SPEF),,)
+	$(call handoff_sdc,bfn_tile,shift,$(TILE_FINAL_DEF),$(TILE_SPEF),,)
+	$(call handoff_sdc,hoya_bfn,func,$(TOP_FINAL_DEF),$(TOP_SPEF),$(TOP_MACRO_LEFS),$(TOP_MACRO_LIBS))
+	$(call handoff_sdc,hoya_bfn,shift,$(TOP_FINAL_DEF),$(TOP_SPEF),$(TOP_MACRO_LEFS),$(TOP_MACRO_LIBS))
+	@echo "handoff-sdc: constraints in $(HANDOFF_SDC)"
+
+# Time both levels at SS and FF in both modes under the hand-off
+# constraints and under the flow's, and hold every port's setup and hold
+# slack alike. The bad case counts the tile's budgets from a register far
+# from the mean.
+HANDOFF_SDC_ARGS = --tile-def $(TILE_FINAL_DEF) --top-def $(TOP_FINAL_DEF) --tile-spef $(TILE_SPEF) \
+                   --top-spef $(TOP_SPEF) --top-lefs "$(TOP_MACRO_LEFS)" --top-libs "$(TOP_MACRO_LIBS)" \
+                   --handoff $(HANDOFF_SDC)
+check-handoff-sdc:
+	ANALYSIS_TIMER="$(ANALYSIS_TIMER)" $(PYTHON) scripts/check_handoff_sdc.py $(HANDOFF_SDC_ARGS) \
+	  --out $(CHECKS)/handoff_sdc_timing
+
+check-handoff-sdc-bad:
+	$(call expect_failure,handoff_sdc_far_reference,$(firstword $(wildcard $(HANDOFF_SDC)/bfn_tile_func_SS.sdc) $(HANDOFF_SDC)/bfn_tile_func.sdc),ANALYSIS_TIMER="$(ANALYSIS_TIMER)" $(PYTHON) scripts/check_handoff_sdc.py $(HANDOFF_SDC_ARGS) --file BAD --levels tile --modes func --corners SS --out $(CHECKS)/bad/handoff_sdc,hand-off [-0-9.]* ps)
 
 ### block views and their check (flow/hoya_bfn/views.tcl, scripts/check_views.py)
 
@@ -399,7 +467,7 @@ signoff:
 	signoff run signoff/bfn_tile.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/hoya_bfn.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k checks check-floorplan-final check-power check-ir check-flat block-views \
-	  check-views hold-cells handoff || status=1; \
+	  check-views hold-cells handoff check-handoff-sdc || status=1; \
 	echo "signoff: own checks and sign-off runs done, status $$status"; \
 	exit $$status
 

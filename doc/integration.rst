@@ -47,8 +47,10 @@ Hand-off views
    * - ``hoya_bfn/hoya_bfn_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - Block timing views, one corner each, written without a driving cell
        on the clock ports
-   * - ``hoya_bfn/hoya_bfn_func.sdc``, ``hoya_bfn_shift.sdc``
-     - Block constraints in the functional and scan shift modes
+   * - ``hoya_bfn/hoya_bfn_func_SS.sdc``, ``_TT.sdc``, ``_FF.sdc``
+     - Block constraints in the functional mode, one corner each
+   * - ``hoya_bfn/hoya_bfn_shift_SS.sdc``, ``_TT.sdc``, ``_FF.sdc``
+     - Block constraints in the scan shift mode, one corner each
    * - ``bfn_tile/bfn_tile.gds``, ``.def``, ``.odb``, ``.v``, ``.spef``
      - Tile layout, routed tile, routed database, netlist and parasitics
    * - ``bfn_tile/bfn_tile.lef``
@@ -56,11 +58,13 @@ Hand-off views
    * - ``bfn_tile/bfn_tile_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - Tile timing views, one corner each, written without a driving cell on
        the clock port
-   * - ``bfn_tile/bfn_tile_func.sdc``, ``bfn_tile_shift.sdc``
-     - Tile constraints with the tile's own partition budgets
+   * - ``bfn_tile/bfn_tile_func_SS.sdc`` to ``bfn_tile_shift_FF.sdc``
+     - Tile constraints with the tile's own partition budgets, one file for
+       each mode and corner
 
 ``make block-views`` writes the block's abstract and timing views from the
-routed block alone, and ``make handoff`` runs it first. The block's views are
+routed block alone, ``make handoff-sdc`` writes the constraints (see
+`Constraints`_), and ``make handoff`` runs both first. The block's views are
 enough to time the chip at the block's ports. To see the paths inside the
 block, time it flat as described in `Flat timing`_.
 
@@ -137,6 +141,180 @@ setup and hold arcs for them, from paths that the constraints bound with
 ``set_max_delay`` and cut for hold. Keep both resets asynchronous in your
 constraints, so that these arcs are never used.
 
+Constraints
+-----------
+
+The hand-off constraints are the flow's own constraints of each level and
+mode, with the reference of every port budget written out, so that they read
+no file from outside the hand-off. The flow's constraints, which the layout
+stages read, find that reference while they are read. They source the
+procedure ``at_mean_arrival`` of the sign-off installation, which returns
+the clock pin of the register whose clock arrival is nearest the mean
+arrival of all the clock's registers. The flow keeps these constraints as
+they are.
+
+``make handoff-sdc`` reads each level's routed DEF and extracted SPEF in one
+session for each corner, reads the flow's constraints of each mode and notes
+the pin that the procedure returns for each clock. The block is read with
+the tiles as cells, through their timing views of the same corner. It then
+writes a copy of the constraints in which the line that sources the
+procedure becomes ``set_propagated_clock [all_clocks]``, because the
+procedure propagates the clocks before it measures, and each call becomes
+``-clock CLOCK -reference_pin [get_pins {PIN}]``. Every other line is that
+of the flow's constraints. The files are written into
+``build/checks/handoff_sdc/``, and ``make handoff`` copies them into the
+hand-off folder.
+
+The register nearest the mean is a different one at each corner, at both
+levels and for both clocks of the block, so each mode has one file for each
+corner (``hoya_bfn_func_SS.sdc`` and so on). Read the file of the corner
+that you time, one corner in each session. Both modes name the same
+registers.
+
+.. list-table:: Reference registers of the hand-off constraints (release 1.0)
+   :header-rows: 1
+   :widths: 14 12 25 25 24
+
+   * - Level
+     - Clock
+     - SS
+     - TT
+     - FF
+   * - ``bfn_tile``
+     - ``core_clk``
+     - ``u_west.g_group[8].valid_q[11]$_SDFF_PP0_/CLK``
+     - ``u_east.g_word[132].data_q[3]$_DFF_P_/CLK``
+     - ``u_east.g_word[132].data_q[0]$_DFF_P_/CLK``
+   * - ``hoya_bfn``
+     - ``core_clk``
+     - ``u_ctrl_bus.g_tile[1].cross_q[42]$_DFF_P_/CLK``
+     - ``u_edge_in.g_group[2].valid_q[6]$_DFF_P_/CLK``
+     - ``u_stage_ctrl.g_tile[5].stage2_read_q[9]$_DFF_P_/CLK``
+   * - ``hoya_bfn``
+     - ``ring_clk``
+     - ``u_config_ring.u_err_flag_sync.sync_q[7]$_DFF_P_/CLK``
+     - ``u_config_ring.chain_q[8]$_DFFE_PP_/CLK``
+     - ``u_ring_reset_sync.sync_q$_DFF_P_/CLK``
+
+The first lines of each file say that it is generated and by which script,
+and give the SHA-256 digests of the flow's constraints, the DEF and the SPEF
+that it was written from. Do not edit the files. They hold for that layout
+only, and must be written again whenever the layout changes.
+
+The pick is sensitive, because many registers lie within a small fraction
+of a picosecond of the mean. Another extraction of the same layout, or
+another timer's version of the procedure, picks other registers. A
+different register moves an input's slack by the difference of the two
+registers' clock arrivals, up to 2.5 ps here, and an output's slack also by
+the clock path that the register shares with the launching register, which
+the timer credits back, up to 23.6 ps. With the register written out, your
+timing of the ports does not depend on either.
+
+Timers also differ in how they count a budget from a reference pin. The
+flow's timer takes the reference register as a capturing register at an
+output, with its early arrival for setup and its late arrival for hold, and
+credits the clock path that it shares with the launching register. OpenSTA
+takes the late arrival for setup and the early one for hold, without that
+credit. On the same layout, parasitics and constraints at SS, OpenSTA gives
+the outputs 7 to 26 ps more slack than the flow's timer at the tile and 7 to
+37 ps more at the block, and the inputs from 0.3 ps less to 22 ps more. Find
+out which way your timer counts before you compare its port slacks with the
+block's own figures.
+
+``make check-handoff-sdc`` times both levels at SS and FF in both modes, on
+the routed DEF and its SPEF, once under the hand-off constraints and once
+under the flow's, one corner in each session, and compares the worst setup
+and hold slack of every port. It fails in any of these cases:
+
+* a port's slack differs by more than 0.001 ps, or is timed in one session
+  only
+* no port is timed for setup or for hold
+* a file's first lines name another DEF than the one timed
+* a line other than the references differs from the flow's constraints
+* a file or a result is missing or cannot be read
+
+The slacks are written to 0.001 ps. Both sessions read the same layout,
+parasitics and numbers, and the hand-off file names the register that the
+procedure picks in such a session, so every arrival and required time is
+computed alike and the slacks agree in every written digit. The tolerance is
+therefore one step of the written figures, 0.001 ps. Another register moves
+the slacks by more. Of the registers that other sessions of the same layout
+picked, the nearest moves some port by 0.09 ps and the farthest by 23.6 ps.
+A register at the late edge of the tile's tree, 12 ps behind the mean at SS,
+moves a port by 31.0 ps, and the check refuses it
+(``make check-handoff-sdc-bad``).
+
+.. list-table:: Hand-off constraints against the flow's (release 1.0)
+   :header-rows: 1
+   :widths: 16 12 12 15 15 15 15
+
+   * - Level
+     - Mode
+     - Corner
+     - Ports
+     - Setup slacks
+     - Hold slacks
+     - Worst difference
+   * - ``bfn_tile``
+     - func
+     - SS
+     - 3,123
+     - 3,122
+     - 3,122
+     - 0.000 ps
+   * - ``bfn_tile``
+     - func
+     - FF
+     - 3,123
+     - 3,122
+     - 3,122
+     - 0.000 ps
+   * - ``bfn_tile``
+     - shift
+     - SS
+     - 3,123
+     - 3,122
+     - 3,122
+     - 0.000 ps
+   * - ``bfn_tile``
+     - shift
+     - FF
+     - 3,123
+     - 3,122
+     - 3,122
+     - 0.000 ps
+   * - ``hoya_bfn``
+     - func
+     - SS
+     - 6,145
+     - 6,144
+     - 6,142
+     - 0.000 ps
+   * - ``hoya_bfn``
+     - func
+     - FF
+     - 6,145
+     - 6,144
+     - 6,142
+     - 0.000 ps
+   * - ``hoya_bfn``
+     - shift
+     - SS
+     - 6,145
+     - 6,144
+     - 6,142
+     - 0.000 ps
+   * - ``hoya_bfn``
+     - shift
+     - FF
+     - 6,145
+     - 6,144
+     - 6,142
+     - 0.000 ps
+
+``scan_en`` is held constant and has no slack, and the hold checks of
+``core_rst_n`` and ``ring_rst_n`` are cut.
+
 Flat timing
 -----------
 
@@ -162,23 +340,19 @@ the block's SPEF holds only the top's own nets.
        read_spef -path $tile bfn_tile.spef
    }
 
-   # constraints of one mode, with the tree built
-   set ::clock_tree_built 1
-   read_sdc hoya_bfn_func.sdc
+   # constraints of one mode at the same corner
+   read_sdc hoya_bfn_func_SS.sdc
 
-Time one corner in each session. The constraints measure the reference of
-the port budgets (see `Clocks and resets`_) while they are read, and with
-several corners in one session they take one register as the reference for
-all of them, which is off the mean at some. They measure it with the
-procedure ``at_mean_arrival`` of the sign-off installation, which they
-source, so your session must be able to source that file. The variable
-``::clock_tree_built`` tells the procedure to propagate the clocks. Without
-it the clocks stay ideal, and the budgets count from the clock's edge at its
-port. The SRAM has a typical
+Time one corner in each session, with the constraints of that corner. They
+propagate the clocks and count the port budgets from the register that they
+name (see `Constraints`_ and `Clocks and resets`_). The SRAM has a typical
 view only, which the constraints derate by 10% at every corner.
 
-``make check-flat`` times the routed block in this way at SS and FF in both
-modes, and reports the worst slack of each class of path. The figures of the
+``make check-flat`` times the routed block flat at SS and FF in both modes,
+and reports the worst slack of each class of path. It reads the flow's own
+constraints, which measure the reference over all the registers of the flat
+block, so its budgets count from a reference about 10 ps later at SS than
+that of the hand-off constraints, and about 1 ps earlier at FF. The figures of the
 functional mode are these, in ps.
 
 .. list-table:: Flat timing of the routed block, functional mode (run record 011)
@@ -415,9 +589,10 @@ change from the reference edge on, and outputs change no earlier than it.
      - held at 0
      - held at 1
 
-In the block's own timing the tiles are cells, so the reference is the mean
-arrival at the top's 7,370 registers. In flat timing it is the mean over all
-59,762 registers, those of the tiles included. The top's tree delays its
+The hand-off constraints name the register nearest the mean arrival at the
+top's 7,370 registers, measured with the tiles as cells. The flow's own
+constraints, read in flat timing, measure the mean over all 59,762
+registers, those of the tiles included. The top's tree delays its
 registers by the tiles' internal insertion, so that the tiles' registers are
 balanced to the top's within a few ps at FF and run about 10 ps behind at SS.
 The flat reference therefore lies close to the block's own.
