@@ -1159,7 +1159,10 @@ module hoya_bfn_tb;
   // The caller gives the flags that the update at the end of this access captures.
   task automatic ring_check(bit [31:0] value, bit [7:0] flags_at_update, string what);
     bit [31:0] status;
-    ring_access(value, status);
+
+    // Start in the high phase, so that the first shift takes the next edge
+    wait (ring_clk === 1'b1);
+    ring_access(value, status, 1'b1);
     if (status[31:24] !== BLOCK_ID) fail($sformatf("%s: block id %h", what, status[31:24]));
     if (status[23:16] !== flags_pending)
       fail($sformatf("%s: error flags expected %h seen %h", what, flags_pending, status[23:16]));
@@ -1200,17 +1203,22 @@ module hoya_bfn_tb;
     end
     put_write(wave, k, 22, group, 16'hFFFF);
     put_read(wave, k, 20, group, 16'hFFFF);
-    drain();
   endtask
 
-  // Release a group onto a group whose given lane still holds a valid word
-  // One erring lane under a full mask exposes a lost check on any later lane, and under a one-lane mask a lost
-  // check on any lane that it passes.
-  task automatic displaced_group(int k, int lane, bit [15:0] mask);
-    int wave;
+  // Pick an odd group for the errors of a tile in one lane, or its complement
+  // Each group bit is 0 in one of the two and 1 in the other, so a stuck bit of a check's index shows.
+  function automatic int error_group(int k, int lane, bit odd);
     int group;
+    group = 2 * ((lane + 3 * k) % 8) + 1;
+    return odd ? group : 15 - group;
+  endfunction
+
+  // Release a group onto a group whose given lane alone holds a valid word
+  // The error of that lane passes the check of every later lane, as a masked lane under a full mask and as an
+  // unmasked one under a one-lane mask, so a lost link on either path drops it.
+  task automatic displaced_group(int k, int lane, int group, bit [15:0] mask);
+    int wave;
     wave = edge_number + 4;
-    group = pick(16);
     send(wave, port_for(16 * group + lane, k), fresh_data(row_words[k][lane]));
     put_read(wave, k, 20, group, mask);
     for (int i = 0; i < 16; i++)
@@ -1219,21 +1227,35 @@ module hoya_bfn_tb;
                     $sformatf("tile %0d insertion onto a valid word in lane %0d", k, lane));
   endtask
 
-  // Stage a group whose given lane is a bubble, then release that lane, which comes out valid
-  task automatic staged_bubble_group(int k, int lane, bit [15:0] mask);
+  // Stage from a group whose given lane alone is a bubble, then release that lane, which comes out valid
+  // Every other word of the group and of the lane is valid, so a check that reads the wrong word finds no bubble.
+  task automatic staged_bubble_group(int k, int lane, int group, bit [15:0] mask);
     int wave;
-    int group;
     int port;
     wave = edge_number + 4;
-    group = pick(16);
     for (int i = 0; i < 16; i++) begin
-      if (!mask[i]) continue;
       port = port_for(16 * group + i, k);
       if (i != lane) send(wave, port, $urandom);
-      expect_word(wave + 18, port, 1'b0, 4'h0, $sformatf("tile %0d group with a masked bubble in lane %0d leaves the stream", k, lane));
+      if (mask[i])
+        expect_word(wave + 18, port, 1'b0, 4'h0, $sformatf("tile %0d group with a masked bubble in lane %0d leaves the stream", k, lane));
     end
+    for (int g = 0; g < 16; g++)
+      if (g != group) send(wave, port_for(16 * g + lane, k), $urandom);
     put_write(wave, k, 21, group, mask);
     put_read(wave + 5, k, 21, group, 16'h1 << lane);
+  endtask
+
+  // Make error number slot of tile k: bit 0 picks the kind, bit 1 the group parity and the rest the lane
+  // Errors in an odd group take a full mask, and those in an even group a mask of the erring lane alone.
+  task automatic slot_error(int k, int slot);
+    int lane;
+    int group;
+    bit [15:0] mask;
+    lane = (slot / 4 + k) % 16;
+    group = error_group(k, lane, slot[1]);
+    mask = slot[1] ? 16'hFFFF : 16'h1 << lane;
+    if (slot[0]) staged_bubble_group(k, lane, group, mask);
+    else displaced_group(k, lane, group, mask);
   endtask
 
   // Stage a bubble in every tile while no word is in flight
@@ -1254,105 +1276,61 @@ module hoya_bfn_tb;
     clearing = config_word(1'b1, 8'hFF, 1'b1);
     bring_up();
 
+    // Tiles start 3 edges apart, so no two of them use one wave
     note("legal full-group staging and release in every tile");
-    for (int k = 0; k < 8; k++) legal_group(k);
-    ring_access(normal, ignored);
+    fork
+      ring_access(normal, ignored);
+      begin
+        for (int k = 0; k < 8; k++) begin
+          legal_group(k);
+          wait_edges(3);
+        end
+        drain();
+      end
+    join
     flags_pending = 8'h00;
     config_pending = normal[9:0];
 
-    // Let the tiles whose number has bit b set err between two captures, after a reset that clears the flags
-    // Each tile but tile 0 gets its own pattern over three captures, and tile 0 errs in a fourth with tiles
-    // 1 to 3, so a flag raised by the wrong tile shows in some capture.
-    note("insertion onto a valid word, tiles chosen by the bits of their number");
-    for (int b = 0; b < 3; b++) begin
-      for (int k = 0; k < 8; k++) flags[k] = k[b];
+    // Let every tile err once between two captures, after a core reset that clears the flags
+    // Each tile takes 64 slots, one for each lane, group parity and kind of error, so that no other error of
+    // its own shares a capture. Tile k sits out pass 8 * k + 4, which ties each flag to its tile. The
+    // insertions read row 20 after each reset, which shows that the reset keeps the SRAM. The last update
+    // also sets err_clear.
+    note("one error a tile between captures, in every lane, for odd and even groups and each kind of error");
+    for (int pass = 0; pass < 65; pass++) begin
+      for (int k = 0; k < 8; k++) flags[k] = (pass != 8 * k + 4);
       fork
-        ring_check(normal, flags, (b == 0) ? "flags after legal staging"
-                                           : $sformatf("flags after errors in the tiles with bit %0d set", b - 1));
+        ring_check((pass == 64) ? clearing : normal, flags,
+                   (pass == 0) ? "flags after legal staging" : $sformatf("flags after the errors of pass %0d", pass - 1));
         begin
-          if (b > 0) begin
+          if (pass > 0) begin
             core_reset(4, release_edge);
             wait_until(release_edge + 3);
           end
           for (int k = 0; k < 8; k++) begin
-            if (!k[b]) continue;
-            displaced_group(k, 0, 16'hFFFF);
+            if (!flags[k]) continue;
+            slot_error(k, (pass > 8 * k + 4) ? pass - 1 : pass);
             wait_edges(3);
           end
         end
       join
     end
-    fork
-      ring_check(normal, 8'hFF, "flags after errors in the tiles with bit 2 set");
-      for (int k = 0; k < 4; k++) begin
-        displaced_group(k, 0, 16'hFFFF);
-        wait_edges(3);
-      end
-    join
 
-    note("errors on tile 7 while err_clear is set");
-    ring_check(clearing, 8'hFF, "flags after insertion errors in every tile");
+    // Leave a masked bubble as the last event of every tile while err_clear holds the flags
+    // Each tile's err_o must fall after one step although nothing else runs its clock, or its flag rises
+    // once err_clear falls.
+    note("errors on tile 7, then masked bubbles in otherwise idle tiles, while err_clear is set");
     fork
-      ring_check(clearing, 8'h00, "err_clear set, flags captured before it crossed");
+      ring_check(clearing, 8'h00, "flags of pass 64, captured as err_clear is set");
       begin
-        displaced_group(7, 0, 16'hFFFF);
+        displaced_group(7, 0, pick(16), 16'hFFFF);
         wait_edges(3);
-        staged_bubble_group(7, 0, 16'hFFFF);
+        staged_bubble_group(7, 0, pick(16), 16'hFFFF);
+        wait_edges(10);
+        idle_tile_errors();
       end
     join
     ring_check(normal, 8'h00, "err_clear wins over new errors");
-
-    // The insertion errors above tie each flag to its tile, so one capture serves every tile here
-    note("masked bubbles in every tile");
-    fork
-      ring_check(normal, 8'hFF, "flags before the masked bubbles");
-      for (int k = 0; k < 8; k++) begin
-        staged_bubble_group(k, 0, 16'hFFFF);
-        wait_edges(3);
-      end
-    join
-
-    note("core reset clears the flags and keeps the SRAM");
-    fork
-      ring_check(normal, 8'h00, "flags after masked bubbles in every tile");
-      begin
-        wait_edges(20);
-        core_reset(4, release_edge);
-      end
-    join
-    fork
-      ring_check(normal, 8'h08, "flags after core reset");
-      begin
-        wait_edges(4);
-        displaced_group(3, 0, 16'hFFFF);
-      end
-    join
-
-    // Clear the flags by reset, then let every tile err in its own lane
-    note("one-lane errors in every lane, eight lanes at a time");
-    for (int pass = 0; pass < 4; pass++) begin
-      fork
-        ring_check(normal, 8'hFF, (pass == 0) ? "flag of tile 3" : $sformatf("flags after the lane errors of pass %0d", pass - 1));
-        begin
-          core_reset(4, release_edge);
-          wait_until(release_edge + 3);
-          for (int k = 0; k < 8; k++) begin
-            if (pass < 2) displaced_group(k, 8 * pass + k, 16'h1 << (8 * pass + k));
-            else staged_bubble_group(k, 8 * (pass - 2) + k, 16'h1 << (8 * (pass - 2) + k));
-            wait_edges(3);
-          end
-        end
-      join
-    end
-
-    // Leave a masked bubble as the last event of every tile, then clear the flags
-    // Each tile's err_o must fall after one step although nothing else runs its clock.
-    note("masked bubbles in otherwise idle tiles, then err_clear");
-    fork
-      ring_check(clearing, 8'hFF, "flags after the lane errors of pass 3");
-      idle_tile_errors();
-    join
-    ring_check(normal, 8'h00, "err_clear set, flags captured before it crossed");
     ring_check(normal, 8'h00, "err_clear holds the flags clear");
     ring_check(normal, 8'h00, "flags stay clear after err_clear falls");
   endtask
