@@ -1316,12 +1316,16 @@ module hoya_bfn_tb;
       join
     end
 
+    // Let err_clear alone clear the flags of pass 64, with no error in any tile to open the flags' gate
+    note("err_clear with no new error");
+    ring_check(clearing, 8'h00, "flags of pass 64, captured as err_clear is set");
+
     // Leave a masked bubble as the last event of every tile while err_clear holds the flags
     // Each tile's err_o must fall after one step although nothing else runs its clock, or its flag rises
     // once err_clear falls.
     note("errors on tile 7, then masked bubbles in otherwise idle tiles, while err_clear is set");
     fork
-      ring_check(clearing, 8'h00, "flags of pass 64, captured as err_clear is set");
+      ring_check(clearing, 8'h00, "flags cleared by err_clear alone");
       begin
         displaced_group(7, 0, pick(16), 16'hFFFF);
         wait_edges(3);
