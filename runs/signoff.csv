@@ -1,12 +1,12 @@
 name,figure,value
 bfn_tile,bench_bits_per_cycle,1024
 bfn_tile,bench_cycles,870
-bfn_tile,bench_idle_end_ns,328
-bfn_tile,bench_idle_start_ns,61
+bfn_tile,bench_idle_end_ns,529
+bfn_tile,bench_idle_start_ns,263
 bfn_tile,bench_latency_cycles,18
 bfn_tile,bench_quarter_bits_per_cycle,256
-bfn_tile,bench_quarter_end_ns,344
-bfn_tile,bench_quarter_start_ns,78
+bfn_tile,bench_quarter_end_ns,568
+bfn_tile,bench_quarter_start_ns,301
 bfn_tile,bench_steady_end_ns,540
 bfn_tile,bench_steady_start_ns,184
 bfn_tile,cell_area_um2,4304.05
@@ -23,12 +23,12 @@ bfn_tile,timed_endpoints,30534
 bfn_tile,wire_length_um,305146
 hoya_bfn,bench_bits_per_cycle,1024
 hoya_bfn,bench_cycles,870
-hoya_bfn,bench_idle_end_ns,328
-hoya_bfn,bench_idle_start_ns,61
+hoya_bfn,bench_idle_end_ns,529
+hoya_bfn,bench_idle_start_ns,263
 hoya_bfn,bench_latency_cycles,18
 hoya_bfn,bench_quarter_bits_per_cycle,256
-hoya_bfn,bench_quarter_end_ns,344
-hoya_bfn,bench_quarter_start_ns,78
+hoya_bfn,bench_quarter_end_ns,568
+hoya_bfn,bench_quarter_start_ns,301
 hoya_bfn,bench_steady_end_ns,540
 hoya_bfn,bench_steady_start_ns,184
 hoya_bfn,cell_area_um2,6279.56
