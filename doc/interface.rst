@@ -444,6 +444,11 @@ one lane of one row. A write changes only the lanes of its mask.
 The SRAM is clocked and enabled only at an edge that reads or writes. Its
 read data holds between reads.
 
+Some pins carry no defined value at some edges, and neither the tile nor the
+SRAM may depend on them there: the lanes of ``stg_wdata_o`` outside the
+write mask, ``stg_wgrp_i`` and ``stg_rgrp_i`` while their mask is 0, and
+the SRAM's row, mask and write data pins while the port is not enabled.
+
 
 Configuration ring
 ==================

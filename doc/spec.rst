@@ -680,10 +680,11 @@ The testbench is the top's, ``hoya_bfn_tb``, and each run is selected with
        activity for power. After the full load it sends no valid words with
        settings held, checking that no word repeats.
    * - ``idle``
-     - switch settings set once after reset, then no valid words with
-       settings held, for the idle power
+     - full load until every data, park and staging register holds a word,
+       then no valid words with the last settings held, for the idle power
    * - ``quarter``
-     - 64 active ports, no parks and no staging
+     - the same full-load start, then 64 active ports, no parks and no
+       staging
    * - ``park``
      - parks at the maximum rate and at the shortest wait, with settings held
        between exchanges
@@ -691,7 +692,9 @@ The testbench is the top's, ``hoya_bfn_tb``, and each run is selected with
      - staging and release at the earliest read-back, same-row read and
        write, release into an empty tile
    * - ``errors``
-     - insertion onto a valid word and a masked bubble
+     - insertion onto a valid word and a masked bubble, in every lane of
+       every tile, in an odd group and in its complement, each alone
+       between two captures of the flags
    * - ``ring``
      - ring writes, reads and updates during traffic
    * - ``reset_core``, ``reset_ring``, ``reset_both``
@@ -702,3 +705,15 @@ The testbench is the top's, ``hoya_bfn_tb``, and each run is selected with
 
 Case replays from tests/cases hold the project's own directed inputs. The
 reference model in model/ predicts every east word, error flag and ring read.
+
+On every edge from the one after the first reset, the testbench also holds
+each staging SRAM's pins to its own plan. A port must be enabled, and its
+clock pin must pulse once, exactly on an edge that releases a word from
+that SRAM (read) or parks one into it (write), and neither may happen on
+any other edge. An edge whose plan depends on a ring setting that is still
+crossing may go either way, but the enable and the clock pulse must agree.
+The five edges after one that may or may not see a core reset are not
+checked. The SRAM model publishes its enables and counts its clock edges, and the
+testbench finds each tile's SRAM by the ``u_stage_ramN`` in the model's
+instance path, which synthesis and layout keep, so the check runs on the
+RTL and on both levels' netlists.
