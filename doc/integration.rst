@@ -171,7 +171,7 @@ corner (``hoya_bfn_func_SS.sdc`` and so on). Read the file of the corner
 that you time, one corner in each session. Both modes name the same
 registers.
 
-.. list-table:: Reference registers of the hand-off constraints (release 1.0)
+.. list-table:: Reference registers of the hand-off constraints (run record 015)
    :header-rows: 1
    :widths: 14 12 25 25 24
 
@@ -207,7 +207,8 @@ another timer's version of the procedure, picks other registers. A
 different register moves an input's slack by the difference of the two
 registers' clock arrivals, up to 2.5 ps here, and an output's slack also by
 the clock path that the register shares with the launching register, which
-the timer credits back, up to 23.6 ps. With the register written out, your
+the timer credits back, up to 23.6 ps (run record 015). With the register
+written out, your
 timing of the ports does not depend on either.
 
 Timers also differ in how they count a budget from a reference pin. The
@@ -217,9 +218,13 @@ credits the clock path that it shares with the launching register. OpenSTA
 takes the late arrival for setup and the early one for hold, without that
 credit. On the same layout, parasitics and constraints at SS, OpenSTA gives
 the outputs 7 to 26 ps more slack than the flow's timer at the tile and 7 to
-37 ps more at the block, and the inputs from 0.3 ps less to 22 ps more. Find
-out which way your timer counts before you compare its port slacks with the
-block's own figures.
+37 ps more at the block, and the inputs from 0.3 ps less to 22 ps more (run
+record 015, sessions run by hand). In the flow's timer 73 of the tile's
+outputs miss the tile's partition budget at SS, by up to 14.2 ps at
+``east_data_o[761]``, where the tile's sign-off gives its worst output
++14.6 ps. The block's ports pass in both timers. Find out which way your
+timer counts before you compare its port slacks with the block's own
+figures.
 
 ``make check-handoff-sdc`` times both levels at SS and FF in both modes, on
 the routed DEF and its SPEF, once under the hand-off constraints and once
@@ -244,7 +249,7 @@ A register at the late edge of the tile's tree, 12 ps behind the mean at SS,
 moves a port by 31.0 ps, and the check refuses it
 (``make check-handoff-sdc-bad``).
 
-.. list-table:: Hand-off constraints against the flow's (release 1.0)
+.. list-table:: Hand-off constraints against the flow's (run record 015)
    :header-rows: 1
    :widths: 16 12 12 15 15 15 15
 
