@@ -68,13 +68,14 @@ period of 888.8 ps and ``ring_clk`` at 5 ns.
        words in every tile every step
      - 400 cycles of steady state, from 160 cycles after the traffic starts
    * - ``idle``
-     - Every tile's switches are set once after reset, and then no valid
-       word arrives while the settings are held
-     - 300 cycles, from 24 cycles after the settings
+     - Full load for 208 steps, until every data, park and staging register
+       holds a word, and then no valid word while the last settings are held
+     - 300 cycles, from 40 cycles after the words stop
    * - ``quarter``
-     - 64 ports, chosen at random, valid every step, with no parks, no
-       staging and the idle switches held
-     - 300 cycles, from 40 cycles after the traffic starts
+     - The same full-load start, and then 64 ports, chosen at random, valid
+       every step, with no parks, no staging and the idle switches held at
+       their last settings
+     - 300 cycles, from 40 cycles after the quarter load starts
 
 Each run marks its window with a pair of ``FIGURE`` lines, which the power
 check reads. The windows of the runs behind this guide are these.
@@ -103,12 +104,10 @@ four steps.
 #. It reports the power of every leaf cell at TT (0.7 V, 25 C), summed by
    level and by class.
 
-Because the netlists run without delays, glitch power is not counted.
-Registers that load only on a valid word or on a park exchange keep an
-unknown value through the idle run, which sends neither after reset, and so
-do those of the ports that the quarter-load run leaves idle. They do not
-switch, so no dynamic power is lost, but their leakage is taken at an unknown
-state.
+Because the netlists run without delays, glitch power is not counted. The
+full-load start of the idle and quarter-load runs leaves no signal of the
+block unknown through any window, so every register's leakage is taken at a
+real state and the gates close after traffic as they do in use.
 
 Power
 =====
