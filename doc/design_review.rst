@@ -240,7 +240,7 @@ by the sign-off runs. Measured figures are recorded in runs/ and the README.
        survived.
      - minor
      - A lane sweep in the ``errors`` run caught 104 but let two control
-       mutants of tile 0 survive, so it was taken back, and 104 stays open.
+       mutants of tile 0 survive, so it was taken back. Row 23 closes 104.
        The other survivors change only SRAM pins or clock gate enables, never
        a port, and run record 009 gives the reason for each.
      - Mutants with two draws on each level, run records 009 and 011.
@@ -263,3 +263,63 @@ by the sign-off runs. Measured figures are recorded in runs/ and the README.
        010, with no marker. The rest of the top stays unchecked, most of it
        inside the tiles.
      - drc with ``--seed``, run record 010.
+   * - 22
+     - A later review of the staging SRAM enables: the specification enables
+       the SRAMs only on steps that park or release, but no bench check held
+       their pins, and three mutants that enable an SRAM on other steps
+       (top 18, 90 and 107) survived.
+     - misses a target
+     - The SRAM model publishes its enables and counts its clock edges, and
+       the bench finds each tile's SRAM by the ``u_stage_ramN`` in the
+       model's instance path, which the netlists keep. On every edge it
+       compares both ports with the scoreboard's plan.
+     - Every bench run, on the RTL and on both levels' netlists,
+       ``make sim-sram-bad``, mutants, run record 013.
+   * - 23
+     - A later review of the errors run: a lost error check in one lane
+       showed only if that lane erred alone or after an earlier lane under a
+       full mask, which the run left to chance. Top mutant 104 of a second
+       draw survived, and a lane sweep lost top mutants 95 and 100.
+     - minor
+     - Each tile takes 64 slots, one for each lane, kind of error and group
+       parity, each alone between two captures of the flags. A third draw's
+       mutant 13 also added a check that ``err_clear`` alone clears the
+       flags. Survivors of three draws on both levels are explained.
+     - ``errors``, mutants with three draws on each level, run record 013.
+   * - 24
+     - A later review of the power runs: the idle run opened its window
+       after reset with no word ever sent, so 50.6% of the block's signals
+       were unknown through it (23.6% at quarter load), and their leakage
+       and the closing of the gates after traffic were not measured.
+     - minor
+     - Both runs start with full load until every data, park and staging
+       register holds a word, then stop the words with the last settings
+       held and drain before the window. No signal stays unknown.
+     - ``make check-power``, ``make power-tables``, run records 014 and
+       017.
+   * - 25
+     - A later review of the hand-off: the block's constraints sourced a
+       procedure of the sign-off installation to find the reference of the
+       port budgets, and chip integration has no such file.
+     - costs a redesign later
+     - ``make handoff-sdc`` writes each level's constraints for each mode
+       and corner with the register that the procedure picked written out.
+       The flow keeps its own constraints.
+     - ``make check-handoff-sdc``, which holds every port's slack under
+       both sets to 0.001 ps, run records 015 and 017.
+   * - 26
+     - The DRC windows of row 21 that were never drawn at the top.
+     - minor
+     - Nine further draws of the final top: 522 of 950 windows checked,
+       no marker. 133 windows outside the tiles stay unchecked, most of them
+       over the SRAMs.
+     - drc with ``--seed``, run record 016.
+   * - 27
+     - A later review of the release: the bench's recorded figures, the
+       release runs and the layouts had to follow the changed bench.
+     - minor
+     - The bench's figures were recorded again, and one clean
+       ``make signoff`` run with the release bars rebuilt both levels and
+       ran every check.
+     - Run record 017, which compares the layouts' digests with release
+       1.0's.

@@ -1,6 +1,129 @@
-=====================
-Hoya-BFN release 1.0
-=====================
+=================
+Hoya-BFN releases
+=================
+
+Release 1.1
+===========
+
+Release 1.1 corrects three things that chip integration would find in
+release 1.0. It changes no RTL and no layout script, and both layouts are
+those of release 1.0: the clean ``make signoff`` run of run record 017
+rebuilt them with the same DEF digests. The testbench, the power check's
+runs, the hand-off constraints and the documents change. Both levels passed
+the release runs of the sign-off command in that run::
+
+    SIGNOFF PASS bfn_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+    SIGNOFF PASS hoya_bfn: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+What changed
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - Why, and what it gives
+   * - The bench holds every staging SRAM's enables and clock pins to the
+       scoreboard's plan on every edge, in the RTL and in both netlists
+     - The specification enables the SRAMs only on steps that park or
+       release, and no check held the pins. The SRAM model publishes its
+       pins, and the bench finds each tile's SRAM by its instance path.
+       Top mutants 18, 90 and 107, which enable an SRAM on other steps, are
+       now caught (run record 013).
+   * - The errors run checks each lane, kind of error and group parity of
+       every tile alone between two captures, and that ``err_clear`` alone
+       clears the flags
+     - Lost checks of single lanes were caught only by chance. Top mutant
+       104 of the second draw and 13 of the third are now caught, and top
+       95 and 100 no longer depend on the random lanes (run record 013).
+   * - The idle and quarter-load runs start with full load and open their
+       windows after the words stop
+     - No signal of the block is unknown in any power window (50.6% and
+       23.6% before), so the idle and quarter-load power are measured from
+       real register states. The ratios are 1.3% and 37.3%
+       (run records 014 and 017).
+   * - The hand-off constraints are written from the routed layouts with the
+       reference register of each corner named
+     - They no longer source a file of the sign-off installation.
+       ``make check-handoff-sdc`` holds every port's slack under them to the
+       flow's constraints within 0.001 ps (run record 015).
+   * - The interface document states which pins carry no defined value
+     - The lanes of ``stg_wdata_o`` outside the write mask, the group
+       inputs while their mask is 0, and the SRAM's row, mask and data pins
+       while its port is disabled. Surviving mutants change only these.
+
+Known limitations
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Limitation
+     - Figure and reason
+   * - Sampled DRC windows at the top
+     - The sign-off deck runs on a sample of windows. Every one of the
+       tile's 84 windows was checked over ten draws (run record 010). Twelve
+       draws of the top checked 522 of its 950 windows, with no marker, and
+       133 windows outside the tiles were never drawn, most of them in the
+       north band over the SRAMs (run record 016).
+   * - Typical-only SRAM view
+     - The staging SRAM has a typical timing and power view only. Paths into
+       and out of it are derated by 10% at every corner, and its power
+       (Liberty energy plus the specification's 2.0 mW each) is an estimate.
+   * - No SRAM layout
+     - The SRAM model has no drawn layout, so the GDS holds an empty
+       abstract cell for it, and DRC and LVS see only its LEF pins.
+   * - LVS without devices
+     - The PDK has no LVS deck. Sign-off traces the GDS's metal and vias to
+       the cells' pins and extracts no device.
+   * - No ATPG patterns
+     - The flow generates no test patterns. The own scan check shifts a
+       pattern through every chain (integration notes, section Test).
+   * - Hold cells at the top
+     - 19,710 of the top's 50,525 own cells (1,431.5 um2) are hold cells,
+       mainly behind the input ports, whose minimum input delay is 0 ps, and
+       behind tile outputs (run record 008).
+   * - Flat timing margins
+     - Flat timing of the whole block keeps +6.6 ps of setup at SS and
+       +6.3 ps of hold at FF from the input ports, because the tiles'
+       registers run about 11 ps behind the top's at SS and 1 ps ahead at
+       FF.
+   * - Reference registers of the hand-off constraints
+     - The files name the register that the procedure picks in the flow's
+       timer on the project's extraction. Sign-off's own sessions pick
+       others, which move an output's slack by up to 23.6 ps. Timers also
+       count a reference pin differently: in the flow's timer 73 of the
+       tile's outputs miss the tile's own partition budget at SS by up to
+       14.2 ps (``east_data_o[761]``), where sign-off gives the tile's worst
+       output +14.6 ps. The block's ports pass in both (run record 015).
+   * - Survivors of the mutant check
+     - The default draws leave the top 30 of 30 and 17 of 20 (survivors
+       101, 102 and 108) and the tile 30 of 30 and 20 of 20. The second and
+       third draws leave the top 26 of 30 and 18 of 20, and 30 of 30 and
+       19 of 20, and the tile 29 of 30 and 18 of 20, and 29 of 30 and 17 of
+       20. Each survivor changes only a pin that the interface document
+       leaves undefined at that edge, or a gated clock net, or shows only
+       from a power-up state that the mutant check does not use (top 93 of
+       the second draw, which the bench catches from a random start). Run
+       record 013 gives the reason for each.
+   * - Bench time
+     - The errors run now checks every lane alone and takes 13,255 of the
+       bench's cycles. The bench took 29.1 s (tile) and 30.8 s
+       (top) of the 40 s allowed in the release runs, on a loaded machine.
+   * - SRAM pin check around resets
+     - The bench does not check the SRAM pins on the five edges after an
+       edge that may or may not see a core reset, and before the first
+       reset.
+   * - Error flags of idle tiles
+     - Each tile's masked bubble as its last event now falls while
+       ``err_clear`` is set, so it shares a capture with the other tiles.
+       A tile whose ``err_o`` does not fall still fails once ``err_clear``
+       falls.
+
+Release 1.0
+===========
 
 Release 1.0 is the first hand-off of Hoya-BFN to chip integration: the
 scheduled butterfly exchange of one processor quadrant, eight hardened
@@ -14,7 +137,7 @@ same layouts (run record 012)::
     SIGNOFF PASS hoya_bfn: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Contents
-========
+--------
 
 .. list-table::
    :header-rows: 1
@@ -43,8 +166,8 @@ Contents
    * - Run table and run records
      - ``runs/``
 
-Known limitations
-=================
+Known limitations of release 1.0
+---------------------------------
 
 .. list-table::
    :header-rows: 1

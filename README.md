@@ -13,29 +13,32 @@ integration are in [doc/integration.rst](doc/integration.rst).
 
 ![routed block](doc/images/hoya_bfn.png)
 
-**Status: signed off, release 1.0.** One clean `make signoff` run of commit
-a4590c6, into an empty build folder, gave SIGNOFF PASS for `bfn_tile` (27
-checks) and `hoya_bfn` (28 checks), and every own check passed (run record
-011). [signoff/pending](signoff/pending) is empty. The release runs of both
-levels then ran every check again on the same layouts, against the recorded
-figures (run record 012). The release note is
-[doc/release.rst](doc/release.rst), and the power and drop figures are in
-[doc/power.rst](doc/power.rst). The RTL is frozen as of commit a4a3862
-(tile die 55.404 x 135.270 um, block die 490.752 x 183.330 um).
+**Status: signed off, release 1.1.** One clean `make signoff` run of commit
+4fdcaa5, into an empty build folder, with the release bars
+(`SIGNOFF_FLAGS="--release -j 4"`), rebuilt both levels with the same
+layouts as release 1.0 and gave SIGNOFF PASS for `bfn_tile` (29 checks) and
+`hoya_bfn` (30 checks), and every own check passed (run record 017).
+[signoff/pending](signoff/pending) is empty. Release 1.1 adds a bench check
+of every staging SRAM's pins, directed error tests, idle and quarter-load
+power runs from a known state, and hand-off constraints that stand alone.
+The release note is [doc/release.rst](doc/release.rst), and the power and
+drop figures are in [doc/power.rst](doc/power.rst). The RTL is frozen as of
+commit a4a3862 (tile die 55.404 x 135.270 um, block die 490.752 x
+183.330 um).
 
 ## Targets and results
 
-Every figure below comes from the clean `make signoff` run of commit a4590c6
-(run record 011) unless the row names another run. The table of all runs
+Every figure below comes from the clean `make signoff` run of commit 4fdcaa5
+(run record 017), whose layouts equal those of run record 011, unless the
+row names another run. The table of all runs
 is in [runs/](runs/README.rst).
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
 | Throughput | 1,024 bits a cycle, 1.15 Tb/s | 1,024 bits a cycle, 1,152 Gb/s | sign-off bench, workload run |
 | Unparked latency | at most 19 cycles | 18 cycles | sign-off bench, workload run |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | tile sign-off |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | top sign-off |
-| Release runs | `--release` passes | SIGNOFF PASS, tile 29 checks, top 30 checks | run record 012, commit 3b5120b |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 29 checks | tile sign-off |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks | top sign-off |
 | Tile cells | about 23,000 placed, 46,000 ceiling | 26,503 placed, 21,042 synthesized | tile sign-off |
 | Top own cells | about 16,000, 32,000 ceiling | 50,525 placed (19,710 of them hold cells), 21,330 synthesized | top sign-off, `make hold-cells` |
 | Setup at SS, func | not negative | tile +14.6 ps, top +22.9 ps | sign-off, SS |
@@ -46,20 +49,23 @@ is in [runs/](runs/README.rst).
 | Block outline | channels at most 10 um, at most 90,000 um2 | 490.752 x 183.330 um (89,969.6 um2), channels 2.052 um | top sign-off |
 | SLVT share | at most 25% of cells | block 12.3% (tile 11.7%, top 14.9%) | `make checks` |
 | Flops behind clock gates | at least 95% | 99.93% | `make checks` |
-| Idle power ratio | at most 15% of full load | 1.2% | `make check-power`, TT |
-| Quarter-load power ratio | at most 40% of full load | 36.4% | `make check-power`, TT |
+| Idle power ratio | at most 15% of full load | 1.3%, no signal unknown in the window | `make check-power`, TT |
+| Quarter-load power ratio | at most 40% of full load | 37.3%, no signal unknown in the window | `make check-power`, TT |
+| Staging SRAM enables | only on steps that stage or release | held to the plan on every edge of every run, RTL and both netlists; 100% of cycles at full load, 0% idle and at quarter load | sign-off bench and gate-level runs, `make power-tables` |
 | Static drop, tile | 0.5% at full load | 0.241% VDD, 0.244% VSS, from the M7 feed points | tile sign-off |
 | Static drop, top | 1.9% at full load | 1.598% VDD, 1.574% VSS, at the SRAMs (estimate) | top sign-off |
 | Static drop, block at 1.25x full load | 3% per rail | VDD 2.014%, VSS 2.081% (estimate) | `make check-ir`, TT |
 | Scan | 4 chains a tile, 33 at the block | all 37 chains shift, 1,865 to 1,866 flops a block chain | `make checks` |
 | Four-state reset | no control output unknown | 0 unknown samples, RTL and netlists | `make checks` |
-| Coverage, mutants | 90%; 85% and 70% of mutants | 100% lines and branches; top 29 of 30 and 15 of 20, tile 30 of 30 and 20 of 20 | sign-off |
-| Bench time | all runs within 40 s | top 20.7 s, tile 22.0 s | sign-off bench |
+| Coverage, mutants | 90%; 85% and 70% of mutants | 100% lines and branches; top 30 of 30 and 17 of 20, tile 30 of 30 and 20 of 20 (second and third draws in run record 013) | sign-off |
+| Bench time | all runs within 40 s | top 30.8 s, tile 29.1 s, on a loaded machine | sign-off bench |
+| Hand-off constraints | stand alone | no outside file; every port within 0.001 ps of the flow's constraints at SS and FF | `make check-handoff-sdc`, run record 015 |
 
 Known limitations are listed with their figures in the release note. The
 DRC deck runs on a sample of windows: all 84 of the tile's were checked over
-ten draws, and 294 of the top's 950 over three (run record 010), with no
-marker. The staging SRAM has a typical-only view, so the paths through it,
+ten draws (run record 010), and 522 of the top's 950 over twelve (run record
+016), with no marker. 133 windows outside the tiles, most of them over the
+staging SRAMs, were never drawn. The staging SRAM has a typical-only view, so the paths through it,
 its power and the top's drop are estimates. The top's hold cells come
 mainly from the inputs' 0 ps minimum delay and from clock paths that tile
 and top do not share (run record 008).
