@@ -1,5 +1,5 @@
 013: SRAM pins in the bench, directed error tests, and mutant survivors
-======================================================================
+=======================================================================
 
 The specification enables the staging SRAMs only on steps that park or
 release, and the power guide measured the rate at the SRAM pins, but no

@@ -175,3 +175,58 @@ file named in the first column.
      - +5.3 / +7.9
      - as 011
      - 0
+   * - `013 <013-sram-pins-and-error-sweep.rst>`_
+     - 4fdcaa5
+     - both
+     - bench and mutants only, three draws
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `014 <014-power-from-known-state.rst>`_
+     - after 7a4d831
+     - both
+     - own power check on the release 1.0 layouts
+     - 26,503 / 50,525
+     - 4,304.0 / 6,279.6
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `015 <015-handoff-constraints.rst>`_
+     - after 7a4d831
+     - both
+     - hand-off constraints and their check on the release 1.0 layouts
+     - 26,503 / 50,525
+     - 4,304.0 / 6,279.6
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `016 <016-top-drc-draws.rst>`_
+     - a4590c6 (layout)
+     - top
+     - drc only, nine further draws
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 in 522 of 950 windows
+   * - `017 <017-release-1-1.rst>`_
+     - 4fdcaa5
+     - both
+     - clean ``make signoff`` with ``--release``, PASS on both levels
+     - 26,503 / 50,525
+     - 4,304.0 / 6,279.6
+     - +14.6 / +22.9
+     - 0
+     - +5.3 / +7.9
+     - as 011
+     - 0

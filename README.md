@@ -83,14 +83,17 @@ synthesized netlist equal to the RTL and the placed netlist equal to the
 synthesized one, holds the placed tile to its floorplan and scan targets, and
 runs the early constraint checks on both levels. It takes about 20 minutes.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS (about 5
+`make signoff` rebuilds both levels from a clean checkout to GDS (about 8
 minutes on 8 threads), runs the sign-off command on the tile and then on the
 top with `--record`, which writes their figures into `runs/signoff.csv`,
 and runs every own check (`checks`, `check-floorplan-final`, `check-power`,
-`check-ir`, `check-flat`, `block-views`, `check-views`, `hold-cells`) and
-`handoff`, which collects the hand-off views of both levels. It took 108
-minutes in run record 011. `make release` then runs the sign-off command
-with `--release` on both levels, against the recorded figures.
+`check-ir`, `check-flat`, `block-views`, `check-views`, `hold-cells`),
+`handoff`, which collects the hand-off views and writes the hand-off
+constraints of both levels, and `check-handoff-sdc`. It took 108 minutes in
+run record 011. `make release` runs the sign-off command with `--release` on
+both levels, against the recorded figures, and
+`make signoff SIGNOFF_FLAGS="--release -j 4"` does both in one run (134
+minutes on a shared machine in run record 017).
 `make power-tables` and `make scan-table` regenerate the tables of the power
 guide and the scan chains from the results. A layout stage runs again only
 when the content of its inputs changes; results go to `build/`.
