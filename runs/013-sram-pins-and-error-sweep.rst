@@ -78,14 +78,14 @@ Each mutant was built from sign-off's mutated design of its draw with the
 new bench and run from an all-ones start, as the mutant check runs it. Each
 run failed, and the same build without a mutant passed.
 
-=============================  ====================================================================  ==========
-Mutant                         First failing line                                                    Mismatches
-=============================  ====================================================================  ==========
-104, seed 2 (tile 1, lane 2)   ``flags after the errors of pass 4: error flags expected fe seen fc``  4
-95, default (tile 0)           ``flags after the errors of pass 3: error flags expected ff seen fe``  20
-100, default (tile 0)          ``flags after the errors of pass 2: error flags expected ff seen fe``  24
-tile 100, default              ``ring_data_o expected 0 seen 1`` from ring edge 2302                 9
-=============================  ====================================================================  ==========
+============================  =====================================================================  ==========
+Mutant                        First failing line                                                     Mismatches
+============================  =====================================================================  ==========
+104, seed 2 (tile 1, lane 2)  ``flags after the errors of pass 4: error flags expected fe seen fc``  4
+95, default (tile 0)          ``flags after the errors of pass 3: error flags expected ff seen fe``  20
+100, default (tile 0)         ``flags after the errors of pass 2: error flags expected ff seen fe``  24
+tile 100, default             ``ring_data_o expected 0 seen 1`` from ring edge 2302                  9
+============================  =====================================================================  ==========
 
 The errors run grows from 3,969 to 13,069 cycles. Its share of the bench,
 and the bench's total against the 40 s allowed, are given under `Bench
