@@ -51,7 +51,11 @@ What changed
    * - The interface document states which pins carry no defined value
      - The lanes of ``stg_wdata_o`` outside the write mask, the group
        inputs while their mask is 0, and the SRAM's row, mask and data pins
-       while its port is disabled. Surviving mutants change only these.
+       while its port is disabled. Most of the surviving mutants change
+       only these (run record 013).
+   * - Nine further DRC draws of the top
+     - 522 of the top's 950 windows are now checked, against 294, with no
+       marker (run record 016).
 
 Known limitations
 -----------------
