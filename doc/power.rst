@@ -221,14 +221,12 @@ quarter load stage nothing, so the expected rates are 100% and 0.
    :start-after: .. sram start
    :end-before: .. sram end
 
-No assertion of the testbench holds the block's own SRAM enables. The
-testbench's scoreboard predicts each SRAM's read and write enable on every
-edge, and asserts that a predicted read releases at least one word and a
-predicted write stages one (its check of SRAM enables against staging
-steps). That holds the reference, not the netlist. The enable pins are
-compared with the prediction nowhere, and the run prints its count of
-predicted enables for the whole run, not for the window. The rates above are
-measured from the activity.
+The testbench also holds the pins themselves. On every edge of every run,
+in the RTL and in the gate-level runs of both netlists, it compares each
+SRAM's enables and clock pulses with its scoreboard's plan, and fails on an
+access on any edge that neither parks into nor releases from that SRAM
+(see the specification, section Verification). The rates above are
+measured from the activity of the power check's own runs.
 
 Static drop
 ===========
