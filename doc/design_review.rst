@@ -310,8 +310,8 @@ by the sign-off runs. Measured figures are recorded in runs/ and the README.
    * - 26
      - The DRC windows of row 21 that were never drawn at the top.
      - minor
-     - Nine further draws of the final top: 522 of 950 windows checked,
-       no marker. 133 windows outside the tiles stay unchecked, most of them
+     - Eleven further draws of the final top: 557 of 950 windows checked,
+       no marker. 117 windows outside the tiles stay unchecked, most of them
        over the SRAMs.
      - drc with ``--seed``, run record 016.
    * - 27

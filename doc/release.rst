@@ -53,8 +53,8 @@ What changed
        inputs while their mask is 0, and the SRAM's row, mask and data pins
        while its port is disabled. Most of the surviving mutants change
        only these (run record 013).
-   * - Nine further DRC draws of the top
-     - 522 of the top's 950 windows are now checked, against 294, with no
+   * - Eleven further DRC draws of the top
+     - 557 of the top's 950 windows are now checked, against 294, with no
        marker (run record 016).
 
 Known limitations
@@ -68,9 +68,9 @@ Known limitations
      - Figure and reason
    * - Sampled DRC windows at the top
      - The sign-off deck runs on a sample of windows. Every one of the
-       tile's 84 windows was checked over ten draws (run record 010). Twelve
-       draws of the top checked 522 of its 950 windows, with no marker, and
-       133 windows outside the tiles were never drawn, most of them in the
+       tile's 84 windows was checked over ten draws (run record 010). Fourteen
+       draws of the top checked 557 of its 950 windows, with no marker, and
+       117 windows outside the tiles were never drawn, most of them in the
        north band over the SRAMs (run record 016).
    * - Typical-only SRAM view
      - The staging SRAM has a typical timing and power view only. Paths into

@@ -96,7 +96,7 @@ Failed or unchecked
 - Nothing failed. The checks not applicable are those the configuration
   gives nothing to judge, as in run record 012.
 - The DRC deck ran on its default sample of windows. Run record 016 gives
-  the union of all draws, 522 of the top's 950 windows.
+  the union of all draws, 557 of the top's 950 windows.
 - The bench took 29.1 s and 30.8 s of the 40 s allowed on a machine shared
   with the mutant and DRC runs.
 - Figures that rest on the SRAM's typical-only view (the SRAM paths, the

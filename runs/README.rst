@@ -211,14 +211,14 @@ file named in the first column.
    * - `016 <016-top-drc-draws.rst>`_
      - a4590c6 (layout)
      - top
-     - drc only, nine further draws
+     - drc only, eleven further draws
      - n/a
      - n/a
      - n/a
      - n/a
      - n/a
      - n/a
-     - 0 in 522 of 950 windows
+     - 0 in 557 of 950 windows
    * - `017 <017-release-1-1.rst>`_
      - 4fdcaa5
      - both

@@ -63,9 +63,9 @@ is in [runs/](runs/README.rst).
 
 Known limitations are listed with their figures in the release note. The
 DRC deck runs on a sample of windows: all 84 of the tile's were checked over
-ten draws (run record 010), and 522 of the top's 950 over twelve (run record
-016), with no marker. 133 windows outside the tiles, most of them over the
-staging SRAMs, were never drawn. The staging SRAM has a typical-only view, so the paths through it,
+ten draws (run record 010), and 557 of the top's 950 over fourteen (run
+record 016), with no marker. 117 windows outside the tiles, most of them over
+the staging SRAMs, were never drawn. The staging SRAM has a typical-only view, so the paths through it,
 its power and the top's drop are estimates. The top's hold cells come
 mainly from the inputs' 0 ps minimum delay and from clock paths that tile
 and top do not share (run record 008).
