@@ -229,5 +229,5 @@ Failed or unchecked
   ``err_o`` does not fall still fails once ``err_clear`` falls.
 - The mutants were shown failing with the new tests on local builds of
   sign-off's mutated designs, and the draws were run again by sign-off with
-  the final bench. The simulator's four-state runs of the whole bench
-  (``make sim-poppy``) were not repeated; the idle run passed in it.
+  the final bench. The simulator's four-state runs of the whole bench were
+  not repeated; the idle run passed in them.
