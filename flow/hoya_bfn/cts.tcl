@@ -64,6 +64,158 @@ set ::clock_tree_built 1
 estimate_parasitics -placement
 report_cts -out_file $build/reports/cts_tree.txt
 
+# Place a buffer fed from a net, with an output net of its own
+proc new_buffer {name master x y input} {
+    global block dbu
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    set output [odb::dbNet_create $block ${name}_clock]
+    [$inst findITerm Y] connect $output
+    return $output
+}
+
+# Clock the port registers' groups ahead of the mean
+# A register that takes a port's input needs that port's whole hold margin
+# in delay cells, because the port's minimum delay counts from the mean
+# clock arrival while the register is clocked late-derated. Each group's
+# first gates move onto a branch buffer beside an ancestor one or two levels
+# up, fed from that ancestor's input, whichever level saves the amount
+# nearest the group's goal at FF. The branch buffers of a group then take
+# the drive that brings the group nearest its goal.
+proc first_gates {} {
+    set gates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]] && [first_gate $inst] eq ""} {
+            lappend gates $inst
+        }
+    }
+    return $gates
+}
+proc gate_arrivals {gates corner} {
+    set found {}
+    foreach gate $gates {
+        dict set found [$gate getName] [clock_arrival [get_pins [$gate getName]/CLK] $corner]
+    }
+    return $found
+}
+set gates_before [first_gates]
+foreach corner $corners {
+    set arrivals_before($corner) [gate_arrivals $gates_before $corner]
+}
+
+set moves {}
+foreach inst $gates_before {
+    set group [gate_group $inst]
+    if {$group eq ""} continue
+    set leaf [driver_of [$inst findITerm CLK]]
+    if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} continue
+    set goal [dict get $group_offsets $group]
+    if {$goal <= 0} continue
+
+    # Steps up the tree: the arrival saved by feeding the branch from each
+    # ancestor's input net
+    set here [clock_arrival [get_pins [$leaf getName]/A] FF]
+    set best ""
+    set best_miss $goal
+    set ancestor [driver_of [$leaf findITerm A]]
+    for {set level 1} {$level <= 2 && $ancestor ne ""} {incr level} {
+        if {![string match BUF* [[$ancestor getMaster] getName]]} break
+        set saved [expr {$here - [clock_arrival [get_pins [$ancestor getName]/A] FF]}]
+        if {abs($saved - $goal) < $best_miss} {
+            set best_miss [expr {abs($saved - $goal)}]
+            set best [list $group [$ancestor getName] $saved]
+        }
+        set ancestor [driver_of [$ancestor findITerm A]]
+    }
+    if {$best eq ""} continue
+    lassign $best group ancestor_name saved
+    puts [format "cts: %s from %s, %.1f ps ahead at FF" [$inst getName] [$leaf getName] $saved]
+    dict lappend moves [list $group $ancestor_name] $inst
+}
+
+set branches {}
+set branch_count 0
+dict for {key gates} $moves {
+    lassign $key group ancestor_name
+    set ancestor [$block findInst $ancestor_name]
+    lassign [$ancestor getLocation] x y
+    regsub -all {[^A-Za-z0-9]+} [string map {* {}} $group] _ label
+    set name "branch_${branch_count}_[string trim $label _]"
+    set output [new_buffer $name [[$ancestor getMaster] getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+                    [[$ancestor findITerm A] getNet]]
+    foreach gate $gates {
+        set input [$gate findITerm CLK]
+        $input disconnect
+        $input connect $output
+    }
+    dict lappend branches $group [$block findInst $name]
+    incr branch_count
+}
+puts "cts: $branch_count branch buffers for [llength [concat {*}[dict values $moves]]] gates"
+
+# Remove the tree buffers left without a load
+foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm Y]
+    if {[$output getNet] eq "NULL"} continue
+    if {[llength [[$output getNet] getITerms]] == 1 && [llength [[$output getNet] getBTerms]] == 0} {
+        set net [$output getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+    }
+}
+estimate_routed_wires
+
+# Offset of a group's first gates from where they stood, less that of the
+# other first gates, at a corner
+proc gate_shift {group corner} {
+    global gates_before arrivals_before
+    set own {}
+    set others {}
+    foreach gate $gates_before {
+        set name [$gate getName]
+        set shift [expr {[clock_arrival [get_pins $name/CLK] $corner] - [dict get $arrivals_before($corner) $name]}]
+        if {[gate_group $gate] eq $group} {
+            lappend own $shift
+        } elseif {[gate_group $gate] eq ""} {
+            lappend others $shift
+        }
+    }
+    expr {[mean $own] - [mean $others]}
+}
+
+# Give each group's branch buffers the drive that brings it nearest its goal
+dict for {group insts} $branches {
+    set goal [dict get $group_offsets $group]
+    set best ""
+    set best_miss inf
+    foreach cell $branch_cells {
+        foreach inst $insts {
+            $inst swapMaster [[ord::get_db] findMaster $cell]
+        }
+        set shift [gate_shift $group FF]
+        puts [format "cts: %s branches as %s: %+.1f ps at FF" $group $cell $shift]
+        if {abs($shift + $goal) < $best_miss} {
+            set best_miss [expr {abs($shift + $goal)}]
+            set best $cell
+        }
+    }
+    foreach inst $insts {
+        $inst swapMaster [[ord::get_db] findMaster $best]
+    }
+    puts "cts: $group branches as $best"
+}
+estimate_routed_wires
+foreach {group goal} $group_offsets {
+    foreach corner $corners {
+        lassign [group_offset $group $corner] count value
+        puts [format "cts: %s, %d registers, %+.1f ps from the reference registers at %s (goal -%.0f ps at FF)" \
+                  $group $count $value $corner $goal]
+    }
+}
+
 # Build the tiles' trunk
 # A balanced binary tree along the row of tiles, from a root at the clock pin
 # through a delay chain, with each branch buffer under the middle of its
@@ -75,17 +227,6 @@ foreach iterm $tile_pins {
 }
 set sinks [lsort -real -index 0 $sinks]
 set trunk_y [expr {[tcl::mathfunc::min {*}[lmap sink $sinks { lindex $sink 2 }]] - $trunk_depth}]
-
-proc new_buffer {name master x y input} {
-    global block dbu
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $input
-    set output [odb::dbNet_create $block ${name}_clock]
-    [$inst findITerm Y] connect $output
-    return $output
-}
 
 proc branch {sinks net level} {
     global trunk_buffer trunk_y
@@ -127,7 +268,7 @@ estimate_routed_wires
 set tile_clock_pins [lmap sink $sinks { get_pins [[[lindex $sink 1] getInst] getName]/core_clk }]
 for {set round 0} {$round < $trunk_rounds} {incr round} {
     foreach corner $corners {
-        set registers [mean [dict values [register_arrivals core_clk $corner]]]
+        set registers [mean [dict values [reference_arrivals core_clk $corner]]]
         set pins [mean [lmap pin $tile_clock_pins { clock_arrival $pin $corner }]]
         set inside [view_latency $tile_views/bfn_tile_$corner.lib [get_property [lindex $tile_clock_pins 0] slew_max]]
         set offset($corner) [expr {$pins + $inside - $registers}]
@@ -145,33 +286,101 @@ for {set round 0} {$round < $trunk_rounds} {incr round} {
     estimate_routed_wires
 }
 
-# Hang each memory's clock gates on the register tree
+# Clock the capture of the last tile's outputs from that tile's trunk net
+# The east registers capture the outputs of tile 7. Fed from its trunk net
+# through a chain as long as the tile's own latency, they share the trunk
+# with the registers that launch those outputs, and the derates act only
+# below the split. The group's first gates move to copies of the tree
+# buffers that fed them, and the chain is as long as brings the group to
+# the mean of all registers at FF, from which the east outputs' budgets
+# count.
+foreach {group tile_index} $trunk_groups {
+    set feeds {}
+    foreach inst [first_gates] {
+        if {[gate_group $inst] eq $group} {
+            dict lappend feeds [[driver_of [$inst findITerm CLK]] getName] $inst
+        }
+    }
+    set leaves {}
+    set split 0
+    dict for {leaf_name gates} $feeds {
+        set leaf [$block findInst $leaf_name]
+        set loads [llength [lmap iterm [[[$leaf findITerm Y] getNet] getITerms] {
+            expr {[$iterm isInputSignal] ? 1 : [continue]}
+        }]]
+        if {$loads == [llength $gates]} {
+            lappend leaves $leaf
+            continue
+        }
+        lassign [$leaf getLocation] x y
+        set name "trunk_split_$split"
+        set output [new_buffer $name [[$leaf getMaster] getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+                        [[$leaf findITerm A] getNet]]
+        foreach gate $gates {
+            set input [$gate findITerm CLK]
+            $input disconnect
+            $input connect $output
+        }
+        lappend leaves [$block findInst $name]
+        incr split
+    }
+
+    # Feed the leaves from one buffer amid them, and that from the trunk
+    set tile_pin [[$block findInst u_tile$tile_index] findITerm core_clk]
+    set xs [lmap leaf $leaves { lindex [$leaf getLocation] 0 }]
+    set ys [lmap leaf $leaves { lindex [$leaf getLocation] 1 }]
+    set feed_x [expr {[mean $xs] / $dbu}]
+    set feed_y [expr {[mean $ys] / $dbu}]
+    set before [clock_arrival [get_pins [[lindex $leaves 0] getName]/A] FF]
+    set feed [new_buffer trunk_feed $trunk_feed_buffer $feed_x $feed_y [$tile_pin getNet]]
+    foreach leaf $leaves {
+        set input [$leaf findITerm A]
+        $input disconnect
+        $input connect $feed
+    }
+    estimate_routed_wires
+    lassign [[driver_of $tile_pin] getLocation] trunk_x trunk_y
+    set trunk_x [expr {double($trunk_x) / $dbu}]
+    set trunk_y [expr {double($trunk_y) / $dbu}]
+    set count [expr {int(round(($before - [clock_arrival [get_pins [[lindex $leaves 0] getName]/A] FF]) / $trunk_delay_step))}]
+
+    # Lengthen or shorten the chain ahead of the feed until the group
+    # stands at the registers' mean at FF
+    set chain {}
+    for {set round 0} {$round < 4} {incr round} {
+        for {set i 0} {$i < $count} {incr i} {
+            set share [expr {min(0.9, ([llength $chain] + 1) * 0.12)}]
+            insert_buffer -buffer_cell $trunk_buffer -load_pins [get_pins trunk_feed/A] \
+                -location [list [expr {$trunk_x + $share * ($feed_x - $trunk_x)}] [expr {$trunk_y + $share * ($feed_y - $trunk_y)}]] \
+                -buffer_name trunk_chain -net_name trunk_chain
+            lappend chain [driver_of [[$block findInst trunk_feed] findITerm A]]
+        }
+        for {set i 0} {$i > $count && [llength $chain]} {incr i -1} {
+            remove_buffer [lindex $chain end]
+            set chain [lrange $chain 0 end-1]
+        }
+        if {$count != 0} {
+            estimate_routed_wires
+        }
+        lassign [group_offset $group FF all] registers group_shift
+        puts [format "cts: %s fed from tile %d through %d chain buffers and %d split buffers, %+.1f ps at FF" \
+                  $group $tile_index [llength $chain] $split $group_shift]
+        set count [expr {int(round(-$group_shift / $trunk_delay_step))}]
+        if {$count == 0} break
+    }
+}
+
+# Hang each memory's clock gates on its tile's branch of the trunk
 # The gates were left on the tree by the builder without a load. Each stands
-# beside its memory pin, with a buffer to drive the pin's 25 fF, and moves to
-# the ungated tree net whose arrival lies nearest its target, ahead of the
-# registers so that the tile's write data meet the memory's 50 ps hold
-# without buffers. A second round corrects each target by what the first
-# one missed.
+# beside its memory pin, with a buffer to drive the pin's 25 fF, and is fed
+# by a buffer of its own at its tile's trunk net, ahead of the registers so
+# that the tile's write data meet the memory's 50 ps hold without delay
+# cells. The memory and its tile then share the trunk, on which the write
+# data and the read data between them see no derate.
 foreach entry $ram_pins {
     lassign $entry iterm net
     $iterm connect $net
 }
-set taps {}
-set nets [list $clock_net]
-while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
-        if {[string match tile_clock* [$inst getName]]} continue
-        set output [[$inst findITerm Y] getNet]
-        lappend nets $output
-        lassign [$inst getLocation] x y
-        lappend taps [list $output [get_pins [$inst getName]/Y] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-    }
-}
-
 set gate_master [[ord::get_db] findMaster $ram_gate_cell]
 set gates {}
 set left {}
@@ -199,42 +408,50 @@ foreach entry $ram_pins {
     insert_buffer -buffer_cell $ram_clock_buffer -load_pins $pin -location [list $x $y] \
         -buffer_name ram_clock_buffer -net_name ram_clock
     lappend left [[$gate findITerm CLK] getNet]
-    lappend gates [list $gate $pin $x $y]
+
+    # Feed the gate through a buffer of its own
+    set input [$gate findITerm CLK]
+    set tap_net [$input getNet]
+    $input disconnect
+    set branch_name "ram_branch_[llength $gates]"
+    $input connect [new_buffer $branch_name $ram_clock_buffer $x $y $tap_net]
+    lappend gates [list $gate $pin $x $y [$block findInst $branch_name]]
+}
+
+# Feed each memory's gates from the trunk net of its own tile, with delay
+# buffers ahead of each gate's feed as far as its goal allows
+set registers [mean [dict values [reference_arrivals core_clk SS]]]
+set goal [expr {$registers - $ram_clock_lead}]
+foreach entry $gates {
+    lassign $entry gate pin x y branch
+    if {![regexp {^u_stage_ram(\d+)} [$gate getName] -> index]} {
+        error "cts: no tile for [$gate getName]"
+    }
+    set tile_pin [[$block findInst u_tile$index] findITerm core_clk]
+    set driver [driver_of $tile_pin]
+    lassign [$driver getLocation] tap_x tap_y
+    set input [$branch findITerm A]
+    $input disconnect
+    $input connect [$tile_pin getNet]
+    $branch setLocation $tap_x $tap_y
 }
 estimate_routed_wires
-
-set registers [mean [dict values [register_arrivals core_clk SS]]]
-set goal [expr {$registers - $ram_clock_lead}]
-set offsets {}
 for {set round 0} {$round < 2} {incr round} {
+    set added 0
     foreach entry $gates {
-        lassign $entry gate pin x y
-        set name [$gate getName]
-        set target [expr {$goal - $ram_gate_delay - ([dict exists $offsets $name] ? [dict get $offsets $name] : 0)}]
-        set best ""
-        set best_cost inf
-        foreach tap $taps {
-            lassign $tap net driver tap_x tap_y
-            set cost [expr {abs([clock_arrival $driver SS] - $target) + $tap_reach_cost * (abs($tap_x - $x) + abs($tap_y - $y))}]
-            if {$cost < $best_cost} {
-                set best $tap
-                set best_cost $cost
-            }
-        }
-        set input [$gate findITerm CLK]
-        $input disconnect
-        $input connect [lindex $best 0]
-    }
-    estimate_routed_wires
-    foreach entry $gates {
-        lassign $entry gate pin
-        set name [$gate getName]
-        set tap [clock_arrival [get_pins $name/CLK] SS]
+        lassign $entry gate pin x y branch
         set arrival [clock_arrival $pin SS]
-        dict set offsets $name [expr {$arrival - $tap - $ram_gate_delay}]
-        puts [format "cts: %s on %s at %.1f ps, memory pin at %.1f ps, goal %.1f ps" $name \
-                  [[[$gate findITerm CLK] getNet] getName] $tap $arrival $goal]
+        set count [expr {int(floor(($goal - $arrival) / $ram_delay_step + 0.5))}]
+        puts [format "cts: %s fed from %s, memory pin at %.1f ps, goal %.1f ps, %d delay buffers more" [$gate getName] \
+                  [[[$branch findITerm A] getNet] getName] $arrival $goal [expr {max($count, 0)}]]
+        for {set i 0} {$i < $count} {incr i} {
+            insert_buffer -buffer_cell $ram_clock_buffer -load_pins [get_pins [$branch getName]/A] \
+                -buffer_name ram_clock_delay -net_name ram_clock_delay
+            incr added
+        }
     }
+    if {!$added} break
+    estimate_routed_wires
 }
 
 # Remove the tree buffers that now drive nothing
@@ -275,19 +492,12 @@ estimate_routed_wires
 read_sdc $sdc
 report_clocks cts_tree
 
-# Repair on the global routes with the scan enable free, so that the shift
-# paths get their hold repair too. Sign-off holds it in each mode by case
-# analysis.
+# Repair setup on the global routes with the scan enable free, so that the
+# shift paths are timed too. Sign-off holds it in each mode by case
+# analysis. Hold waits for the routing stage, because a repair here and
+# another there would each add their own delay cells to the same paths.
 unset_case_analysis [get_ports scan_en]
 repair_timing -setup -setup_margin $cts_setup_margin
-
-# Free the delay cells for hold
-# Every input port needs about 50 ps, because the registers' 350 ps of
-# insertion, under the early and late derates, lies on both sides of the
-# port's hold check against the mean arrival.
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-set_dont_use $hold_cells
 set_case_analysis 0 [get_ports scan_en]
 estimate_routed_wires
 check_placement -verbose

@@ -21,7 +21,7 @@ proc tile_offsets {{registers ""}} {
     set offsets {}
     foreach corner $corners {
         if {$registers eq ""} {
-            set mean_arrival [mean [dict values [register_arrivals core_clk $corner]]]
+            set mean_arrival [mean [dict values [reference_arrivals core_clk $corner]]]
         } else {
             set mean_arrival [dict get $registers $corner]
         }
@@ -35,9 +35,34 @@ proc register_means {} {
     global corners
     set means {}
     foreach corner $corners {
-        dict set means $corner [mean [dict values [register_arrivals core_clk $corner]]]
+        dict set means $corner [mean [dict values [reference_arrivals core_clk $corner]]]
     }
     return $means
+}
+
+# Route the clock nets of the given cells again, fill the rows and time
+# the result on extracted wires
+proc route_again {insts name} {
+    global build fill_cells extraction sdc
+    detailed_placement
+    foreach inst $insts {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            if {$net ne "NULL"} {
+                $net setDoNotTouch 1
+            }
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $build/reports/${name}_drc.rpt -verbose 1
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+    extract_parasitics -for_timing {*}$extraction
+    read_sdc $sdc
 }
 
 # Share of each corner's room that the tiles' offset takes: at FF, tiles
@@ -120,8 +145,12 @@ if {$before > $balance_spill} {
             set input [[$newest findITerm A] getNet]
             foreach iterm [$output getITerms] {
                 if {[$iterm isInputSignal]} {
+                    set load [$iterm getInst]
+                    set held [$load isDoNotTouch]
+                    $load setDoNotTouch 0
                     $iterm disconnect
                     $iterm connect $input
+                    $load setDoNotTouch $held
                 }
             }
             set inserted [lrange $inserted 0 end-1]
@@ -138,30 +167,91 @@ if {$before > $balance_spill} {
         if {$best_miss <= $balance_spill} break
     }
 
-    # Route the changed clock nets again and fill the rows
-    detailed_placement
-    foreach inst $inserted {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-            if {$net ne "NULL"} {
-                $net setDoNotTouch 1
-            }
-        }
-    }
-    global_route -end_incremental
-    detailed_route -output_drc $build/reports/balance_drc.rpt -verbose 1
-    filler_placement $fill_cells
-    global_connect
-    check_placement -verbose
-    extract_parasitics -for_timing {*}$extraction
-    read_sdc $sdc
+    route_again $inserted balance
 }
 set offsets [tile_offsets]
 puts [format "eco: tiles less registers %.1f ps at SS, %.1f ps at FF after balance, %.2f of the room" \
           [dict get $offsets SS] [dict get $offsets FF] [spill $offsets]]
+
+# Trim each group clocked ahead to its goal at FF
+# The tree stage gave each group's branch buffers the drive that came
+# nearest its goal on estimated wires. Where the extracted offset misses the
+# goal by more than the tolerance, each drive is tried again and the best
+# one kept.
+foreach {group goal} $group_offsets {
+    if {$goal <= 0} continue
+    regsub -all {[^A-Za-z0-9]+} [string map {* {}} $group] _ label
+    set label [string trim $label _]
+    set branches [lmap inst [[ord::get_db_block] getInsts] {
+        expr {[string match "branch_*_$label" [$inst getName]] ? $inst : [continue]}
+    }]
+    lassign [group_offset $group FF] count shift
+    puts [format "eco: %s %+.1f ps from the reference registers at FF, goal -%.0f ps, %d branch buffers" \
+              $group $shift $goal [llength $branches]]
+    if {abs($shift + $goal) <= $group_tolerance || ![llength $branches]} continue
+    set current [[[lindex $branches 0] getMaster] getName]
+    foreach inst $branches {
+        $inst setDoNotTouch 0
+    }
+    set best $current
+    set best_miss [expr {abs($shift + $goal)}]
+    foreach cell $branch_cells {
+        foreach inst $branches {
+            $inst swapMaster [[ord::get_db] findMaster $cell]
+        }
+        lassign [group_offset $group FF] count shift
+        puts [format "eco: %s branches as %s: %+.1f ps at FF" $group $cell $shift]
+        if {abs($shift + $goal) < $best_miss} {
+            set best $cell
+            set best_miss [expr {abs($shift + $goal)}]
+        }
+    }
+    foreach inst $branches {
+        $inst swapMaster [[ord::get_db] findMaster $best]
+        $inst setDoNotTouch 1
+    }
+    if {$best eq $current} continue
+    puts "eco: $group branches as $best"
+    remove_fillers
+    global_route -start_incremental
+    route_again $branches trim
+}
+
+# Bring each group fed from a tile's trunk back to the registers' mean
+# The balance moves the tiles against the registers, and these groups with
+# them. The chain ahead of the group's feed is lengthened or shortened by
+# the steps that bring it back at FF.
+foreach {group tile_index} $trunk_groups {
+    lassign [group_offset $group FF all] count shift
+    set steps [expr {int(round(-$shift / $trunk_delay_step))}]
+    puts [format "eco: %s %+.1f ps from the registers' mean at FF, %+d chain buffers" $group $shift $steps]
+    if {$steps == 0} continue
+    set block [ord::get_db_block]
+    set feed [$block findInst trunk_feed]
+    remove_fillers
+    global_route -start_incremental
+    set touched [list $feed]
+    for {set i 0} {$i < $steps} {incr i} {
+        [[$feed findITerm A] getNet] setDoNotTouch 0
+        $feed setDoNotTouch 0
+        insert_buffer -buffer_cell $trunk_buffer -load_pins [get_pins trunk_feed/A] \
+            -buffer_name trunk_chain -net_name trunk_chain
+        $feed setDoNotTouch 1
+        set newest [driver_of [$feed findITerm A]]
+        $newest setDoNotTouch 1
+        lappend touched $newest
+    }
+    for {set i 0} {$i > $steps} {incr i -1} {
+        set last [driver_of [$feed findITerm A]]
+        if {![string match trunk_chain* [$last getName]]} break
+        [[$last findITerm A] getNet] setDoNotTouch 0
+        [[$last findITerm Y] getNet] setDoNotTouch 0
+        remove_buffer $last
+    }
+    route_again $touched trunk_trim
+    lassign [group_offset $group FF all] count shift
+    puts [format "eco: %s %+.1f ps from the registers' mean at FF after the trim" $group $shift]
+}
 report_stage eco_balance
 
 # Repair the last setup and hold misses, with the scan enable free for the
@@ -170,7 +260,7 @@ report_stage eco_balance
 unset_case_analysis [get_ports scan_en]
 unset_dont_use $hold_cells
 repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
-    -extract_args $extraction -hold_args [list -max_buffer_percent $hold_buffer_percent]
+    -extract_args $extraction -hold_args [list {*}$hold_repair_options -setup_margin $eco_setup_margin -max_buffer_percent $hold_buffer_percent]
 set_dont_use $hold_cells
 set_case_analysis 0 [get_ports scan_en]
 global_connect

@@ -27,6 +27,120 @@ proc register_arrivals {clock corner} {
     return $found
 }
 
+# Driver of the net on an instance pin, or "" at a port
+proc driver_of {iterm} {
+    foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+            return [$other getInst]
+        }
+    }
+    return ""
+}
+
+# Take a buffer out and join its loads to its input net
+proc remove_buffer {inst} {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+            set load [$iterm getInst]
+            set held [$load isDoNotTouch]
+            $load setDoNotTouch 0
+            $iterm disconnect
+            $iterm connect $input
+            $load setDoNotTouch $held
+        }
+    }
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
+# Group of a clock gate by its name, copies included, or ""
+proc gate_group {inst} {
+    global group_offsets
+    regsub {^clone_\d+_} [$inst getName] {} name
+    regsub -all {[^A-Za-z0-9]} $name _ name
+    foreach {group offset} $group_offsets {
+        if {[string match $group $name]} {
+            return $group
+        }
+    }
+    return ""
+}
+
+# Uppermost clock gate above a register or gate, through gates and
+# buffers, or ""
+proc first_gate {inst} {
+    set gate ""
+    set current $inst
+    for {set depth 0} {$depth < 12} {incr depth} {
+        set master [[$current getMaster] getName]
+        set input [$current findITerm [expr {[regexp {^(ICG|SDFH)} $master] ? "CLK" : "A"}]]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+        set driver [driver_of $input]
+        if {$driver eq ""} break
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            set gate $driver
+        } elseif {![string match BUF* $master]} {
+            break
+        }
+        set current $driver
+    }
+    return $gate
+}
+
+# Group of each register clock pin, "" for the reference registers, found
+# once a session since gates keep their registers
+proc register_group {pin} {
+    global register_groups
+    if {![info exists register_groups]} {
+        set register_groups {}
+    }
+    set name [get_full_name $pin]
+    if {![dict exists $register_groups $name]} {
+        set block [ord::get_db_block]
+        set gate [first_gate [$block findInst [get_full_name [get_cells -of_objects $pin]]]]
+        dict set register_groups $name [expr {$gate eq "" ? "" : [gate_group $gate]}]
+    }
+    dict get $register_groups $name
+}
+
+# Arrivals of the reference registers: those outside the groups that are
+# clocked ahead on purpose. Their mean stands for the block's, which the
+# tiles' registers dominate, so the tiles are balanced to it.
+proc reference_arrivals {clock corner} {
+    set found {}
+    dict for {pin time} [register_arrivals $clock $corner] {
+        if {[register_group [get_pins $pin]] eq ""} {
+            dict set found $pin $time
+        }
+    }
+    return $found
+}
+
+# Offset of a group's registers from the reference mean, or with "all"
+# from the mean of all registers, with their count
+proc group_offset {group corner {from reference}} {
+    set arrivals [register_arrivals core_clk $corner]
+    set reference {}
+    set times {}
+    dict for {pin time} $arrivals {
+        set member [register_group [get_pins $pin]]
+        if {$member eq "" || $from eq "all"} {
+            lappend reference $time
+        }
+        if {$member eq $group} {
+            lappend times $time
+        }
+    }
+    if {![llength $times]} {
+        return [list 0 0.0]
+    }
+    list [llength $times] [expr {[mean $times] - [mean $reference]}]
+}
+
 proc mean {values} {
     expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
@@ -77,10 +191,12 @@ proc port_registers {} {
 }
 
 # Clock figures of each corner: register insertion and spread, the port
-# registers' largest distance from the mean, each tile's clock pin against
-# the registers less the tile's own latency, and the memories' clock pins
+# registers' largest distance from the mean of all registers, which the
+# port budgets count from, each group's offset from the reference
+# registers, each tile's clock pin against the reference registers less the
+# tile's own latency, and the memories' clock pins
 proc report_clocks {stage} {
-    global build corners tile_views
+    global build corners tile_views group_offsets
     set lines {}
     set ports [port_registers]
     set tiles [get_pins -of_objects [get_cells -filter "ref_name == bfn_tile" *] -filter "is_clock==1"]
@@ -89,21 +205,27 @@ proc report_clocks {stage} {
         foreach clock {core_clk ring_clk} {
             set arrivals [register_arrivals $clock $corner]
             set times [dict values $arrivals]
-            set average [mean $times]
+            set average [mean [dict values [reference_arrivals $clock $corner]]]
+            set all [mean $times]
             set worst 0.0
             set worst_pin ""
             dict for {pin time} $arrivals {
-                if {[dict exists $ports $pin] && abs($time - $average) > $worst} {
-                    set worst [expr {abs($time - $average)}]
+                if {[dict exists $ports $pin] && abs($time - $all) > $worst} {
+                    set worst [expr {abs($time - $all)}]
                     set worst_pin $pin
                 }
             }
-            lappend lines [format "%s %s registers %d insertion_ps mean %.1f min %.1f max %.1f skew_ps %.1f port_register_skew_ps %.1f (%s)" \
-                $corner $clock [llength $times] $average [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
-                [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}] $worst $worst_pin]
+            lappend lines [format "%s %s registers %d insertion_ps mean %.1f reference %.1f min %.1f max %.1f skew_ps %.1f port_register_skew_ps %.1f (%s)" \
+                $corner $clock [llength $times] $all $average [tcl::mathfunc::min {*}$times] \
+                [tcl::mathfunc::max {*}$times] [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}] \
+                $worst $worst_pin]
             if {$clock eq "core_clk"} {
                 set registers $average
             }
+        }
+        foreach {group goal} $group_offsets {
+            lassign [group_offset $group $corner] count offset
+            lappend lines [format "%s group %s registers %d offset_ps %.1f" $corner $group $count $offset]
         }
         set slew [get_property [lindex $tiles 0] slew_max]
         set inside [view_latency $tile_views/bfn_tile_$corner.lib $slew]

@@ -58,6 +58,26 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUF
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_skew 25
 
+# Clock groups of port registers ahead of the reference registers, those in
+# no group, by each group's goal in ps at FF. A group is named by its first
+# gates with the copies' prefix taken off. A group that launches into a tile
+# stays within the tile's hold, (worst launched hold - 10 ps) / 0.95, about
+# 19 ps for the west registers and 24 ps for the control bus. The park gates
+# stay on the tree, because their enables, decoded from the control ports,
+# keep only 22 ps of setup at SS. The east registers are a group of goal 0:
+# they stay on the registers' mean, fed from tile 7's trunk net through a
+# chain as long as the tile's latency.
+set branch_cells {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set group_offsets {
+    u_edge_out_* 0
+    u_edge_in_* 15
+    u_ctrl_bus_g_tile_*_u_cross_gate_* 15
+    u_ctrl_bus_g_tile_*_u_write_gate_* 20
+    u_ctrl_bus_g_tile_*_u_read_gate_* 20
+}
+set trunk_groups {u_edge_out_* 7}
+set trunk_feed_buffer BUFx16f_ASAP7_75t_SL
+
 # The tiles' trunk runs in the south band under the tiles' clock pins, and
 # is delayed in steps of about one buffer at FF. Routed and extracted, the
 # tiles came out 7.6 ps further ahead of the registers at FF than the
@@ -70,15 +90,17 @@ set trunk_delay_step 15.0
 set trunk_routed_lead 7.6
 set trunk_aim -4.0
 
-# Clock the memories 40 ps ahead of the registers at SS, so that the tile's
-# write data meet the memory's 50 ps hold without buffers. Each gate taps
-# the tree net nearest its target, a micron of wire weighed as 0.5 ps.
-set ram_clock_lead 40.0
-set ram_gate_delay 50.0
+# Clock the memories at least 70 ps ahead of the reference registers at SS,
+# so that the tile's write data meet the memory's 50 ps hold without delay
+# cells. Each gate is fed from its tile's trunk net, with delay buffers of
+# about 20 ps each at SS where its memory pin comes earlier than that. The
+# memory's read data keep over 100 ps of hold into the tile's staging
+# register at FF.
+set ram_clock_lead 70.0
+set ram_delay_step 20.0
 set ram_gate_cell ICGx4_ASAP7_75t_L
 set ram_clock_buffer BUFx12_ASAP7_75t_SL
 set ram_gate_gap 1.0
-set tap_reach_cost 0.5
 
 # Repair after the tree with some setup and hold in hand for the routes.
 # The setup margins of each repair also cover the tiles' registers, which
@@ -86,8 +108,23 @@ set tap_reach_cost 0.5
 # the block's port budgets by that much.
 set cts_setup_margin 30
 set hold_margin 10
-set hold_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
 set hold_buffer_percent 80
+
+# Delay cells for hold: the RVT cells of 2 to 4 stages give 26 to 46 ps at
+# FF for 0.073 to 0.102 um2 and about 0.04 nW of leakage, the most delay for
+# their area and leakage in the library, so that most bits need one cell.
+set hold_cells {HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# The place and route tool's own repair options, where the tools folder
+# gives them
+set hold_repair_options {}
+if {[file exists tools/layout.tcl]} {
+    source tools/layout.tcl
+}
+
+# Every port register stays within 5% of the period of the registers' mean
+# clock arrival at every corner, as sign-off's clock check asks.
+set port_skew_bar 44.4
 
 # routing
 set route_adjustment 0.25
@@ -106,8 +143,13 @@ set balance_cells {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx
                    BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 
 # routed repair
+# A group clocked ahead is trimmed on extracted wires where it misses its
+# goal by more than this.
+set group_tolerance 4.0
+# The hold margin covers sign-off's hold floor, which lies about 2 ps below
+# the flow's figure on the scan hops.
 set eco_setup_margin 15
-set eco_hold_margin 5
+set eco_hold_margin 10
 # Each threshold needs fillers of its own implant beside it.
 set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_*
                 DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
