@@ -325,10 +325,23 @@ check-flat-bad: check-parasitics
 	$(call expect_failure,flat_tile_unclocked,$(TOP_NETLIST),ANALYSIS_TIMER="$(ANALYSIS_TIMER)" $(PYTHON) scripts/flat_timing.py --top-netlist BAD $(FLAT_ARGS) --out $(CHECKS)/bad/flat,registers have no clock)
 
 # Hold cells of the routed top by source and load
-.PHONY: hold-cells
+.PHONY: hold-cells hold-room hold-cell-table
 hold-cells:
 	@mkdir -p $(CHECKS)
 	set -o pipefail; $(PYTHON) scripts/hold_cells.py "$(TOP_NETLIST)" --tile-netlist "$(TILE_NETLIST)" | tee $(CHECKS)/hold_cells.txt
+
+# Hold and setup room of the top's register groups, with the worst and the
+# middle hold path of each class, on the top's routed repair stage at SS,
+# TT and FF
+hold-room:
+	@mkdir -p $(CHECKS)
+	set -o pipefail; LEVEL_BUILD=$(BUILD)/hoya_bfn STAGE=eco $(ANALYSIS_TIMER) flow/checks/hold_room.tcl \
+	  | grep "^hold room:" | tee $(CHECKS)/hold_room.txt
+
+# Delay, area and leakage of the library's hold cells
+hold-cell-table:
+	@mkdir -p $(CHECKS)
+	set -o pipefail; $(PYTHON) scripts/hold_cell_table.py | tee $(CHECKS)/hold_cell_table.txt
 
 # Hold both routed levels to their floorplan and scan targets
 check-floorplan-final:

@@ -186,6 +186,22 @@ def main():
         by_source[origin] = by_source.get(origin, 0) + count
     print("  by source: " + ", ".join(f"{origin} {count}" for origin, count in
                                        sorted(by_source.items(), key=lambda item: -item[1])))
+
+    # Classes of the clock plan: behind the data and control ports, from
+    # tile outputs to the registers and to the SRAMs, and the rest
+    by_class = {"ports": [0, 0.0], "tile outputs to registers": [0, 0.0], "tile outputs to SRAMs": [0, 0.0],
+                "elsewhere": [0, 0.0]}
+    for (origin, load), (count, area, kinds) in classes.items():
+        if origin.startswith(("west data ports", "control ports")):
+            kind = "ports"
+        elif origin.startswith("tile outputs"):
+            kind = "tile outputs to SRAMs" if "SRAM inputs" in load else "tile outputs to registers"
+        else:
+            kind = "elsewhere"
+        by_class[kind][0] += count
+        by_class[kind][1] += area
+    print("  by class: " + ", ".join(f"{kind} {count} ({area:.1f} um2)"
+                                      for kind, (count, area) in by_class.items()))
     return 0
 
 
