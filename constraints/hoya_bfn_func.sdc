@@ -33,6 +33,13 @@ set_load 10 [get_ports ring_data_o]
 # port budgets against the mean register clock
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
+
+# The layout flow may name the reference register itself. With two corners
+# in one session the register above serves both, while sign-off and flat
+# timing time one corner at a time and each finds its own.
+if {[info exists ::core_reference_pin]} {
+    set core_outside [list -clock core_clk -reference_pin [get_pins $::core_reference_pin]]
+}
 set ring_outside [at_mean_arrival ring_clk]
 
 # west data

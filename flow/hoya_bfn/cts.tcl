@@ -268,7 +268,7 @@ estimate_routed_wires
 set tile_clock_pins [lmap sink $sinks { get_pins [[[lindex $sink 1] getInst] getName]/core_clk }]
 for {set round 0} {$round < $trunk_rounds} {incr round} {
     foreach corner $corners {
-        set registers [mean [dict values [reference_arrivals core_clk $corner]]]
+        set registers [mean [dict values [register_arrivals core_clk $corner]]]
         set pins [mean [lmap pin $tile_clock_pins { clock_arrival $pin $corner }]]
         set inside [view_latency $tile_views/bfn_tile_$corner.lib [get_property [lindex $tile_clock_pins 0] slew_max]]
         set offset($corner) [expr {$pins + $inside - $registers}]
@@ -342,10 +342,12 @@ foreach {group tile_index} $trunk_groups {
     lassign [[driver_of $tile_pin] getLocation] trunk_x trunk_y
     set trunk_x [expr {double($trunk_x) / $dbu}]
     set trunk_y [expr {double($trunk_y) / $dbu}]
-    set count [expr {int(round(($before - [clock_arrival [get_pins [[lindex $leaves 0] getName]/A] FF]) / $trunk_delay_step))}]
+    set count [expr {int(round(($before + $trunk_routed_lead - [clock_arrival [get_pins [[lindex $leaves 0] getName]/A] FF]) \
+                                   / $trunk_delay_step))}]
 
     # Lengthen or shorten the chain ahead of the feed until the group
-    # stands at the registers' mean at FF
+    # stands at the registers' mean at FF once routed, which puts the trunk
+    # further ahead than the estimate here
     set chain {}
     for {set round 0} {$round < 4} {incr round} {
         for {set i 0} {$i < $count} {incr i} {
@@ -365,7 +367,7 @@ foreach {group tile_index} $trunk_groups {
         lassign [group_offset $group FF all] registers group_shift
         puts [format "cts: %s fed from tile %d through %d chain buffers and %d split buffers, %+.1f ps at FF" \
                   $group $tile_index [llength $chain] $split $group_shift]
-        set count [expr {int(round(-$group_shift / $trunk_delay_step))}]
+        set count [expr {int(round(($trunk_routed_lead - $group_shift) / $trunk_delay_step))}]
         if {$count == 0} break
     }
 }
@@ -420,7 +422,7 @@ foreach entry $ram_pins {
 
 # Feed each memory's gates from the trunk net of its own tile, with delay
 # buffers ahead of each gate's feed as far as its goal allows
-set registers [mean [dict values [reference_arrivals core_clk SS]]]
+set registers [mean [dict values [register_arrivals core_clk SS]]]
 set goal [expr {$registers - $ram_clock_lead}]
 foreach entry $gates {
     lassign $entry gate pin x y branch

@@ -21,7 +21,7 @@ proc tile_offsets {{registers ""}} {
     set offsets {}
     foreach corner $corners {
         if {$registers eq ""} {
-            set mean_arrival [mean [dict values [reference_arrivals core_clk $corner]]]
+            set mean_arrival [mean [dict values [register_arrivals core_clk $corner]]]
         } else {
             set mean_arrival [dict get $registers $corner]
         }
@@ -35,7 +35,7 @@ proc register_means {} {
     global corners
     set means {}
     foreach corner $corners {
-        dict set means $corner [mean [dict values [reference_arrivals core_clk $corner]]]
+        dict set means $corner [mean [dict values [register_arrivals core_clk $corner]]]
     }
     return $means
 }
@@ -220,17 +220,18 @@ foreach {group goal} $group_offsets {
 # Bring each group fed from a tile's trunk back to the registers' mean
 # The balance moves the tiles against the registers, and these groups with
 # them. The chain ahead of the group's feed is lengthened or shortened by
-# the steps that bring it back at FF.
+# the steps that bring it back at FF, and its last buffer then takes the
+# drive that comes nearest.
 foreach {group tile_index} $trunk_groups {
     lassign [group_offset $group FF all] count shift
     set steps [expr {int(round(-$shift / $trunk_delay_step))}]
     puts [format "eco: %s %+.1f ps from the registers' mean at FF, %+d chain buffers" $group $shift $steps]
-    if {$steps == 0} continue
+    if {abs($shift) <= $group_tolerance} continue
     set block [ord::get_db_block]
     set feed [$block findInst trunk_feed]
+    set touched [list $feed]
     remove_fillers
     global_route -start_incremental
-    set touched [list $feed]
     for {set i 0} {$i < $steps} {incr i} {
         [[$feed findITerm A] getNet] setDoNotTouch 0
         $feed setDoNotTouch 0
@@ -248,6 +249,27 @@ foreach {group tile_index} $trunk_groups {
         [[$last findITerm Y] getNet] setDoNotTouch 0
         remove_buffer $last
     }
+
+    # Try each drive for the chain's last buffer
+    set last [driver_of [$feed findITerm A]]
+    if {[string match trunk_chain* [$last getName]]} {
+        $last setDoNotTouch 0
+        set current [[$last getMaster] getName]
+        set best $current
+        set best_miss inf
+        foreach cell [concat $current $balance_cells] {
+            $last swapMaster [[ord::get_db] findMaster $cell]
+            lassign [group_offset $group FF all] count trial
+            puts [format "eco: %s with its last chain buffer as %s: %+.1f ps at FF" $group $cell $trial]
+            if {abs($trial) < $best_miss} {
+                set best $cell
+                set best_miss [expr {abs($trial)}]
+            }
+        }
+        $last swapMaster [[ord::get_db] findMaster $best]
+        $last setDoNotTouch 1
+        lappend touched $last
+    }
     route_again $touched trunk_trim
     lassign [group_offset $group FF all] count shift
     puts [format "eco: %s %+.1f ps from the registers' mean at FF after the trim" $group $shift]
@@ -260,10 +282,65 @@ report_stage eco_balance
 unset_case_analysis [get_ports scan_en]
 unset_dont_use $hold_cells
 repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
-    -extract_args $extraction -hold_args [list {*}$hold_repair_options -setup_margin $eco_setup_margin -max_buffer_percent $hold_buffer_percent]
+    -extract_args $extraction -hold_args [list {*}$hold_repair_options -setup_margin [expr {$eco_setup_margin + $hold_setup_extra}] -max_buffer_percent $hold_buffer_percent]
 set_dont_use $hold_cells
 set_case_analysis 0 [get_ports scan_en]
 global_connect
+
+# Repair hold once more against the reference of a run at FF alone
+# Sign-off and flat timing time one corner at a time, and each counts the
+# port budgets from the register nearest that corner's mean, which at FF can
+# come several ps ahead of the register that the two corners here share.
+# The earlier of the two references is taken.
+extract_parasitics -for_timing {*}$extraction
+set ::core_reference_pin [corner_reference FF]
+read_sdc $sdc
+unset_case_analysis [get_ports scan_en]
+unset_dont_use $hold_cells
+repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
+    -extract_args $extraction \
+    -hold_args [list {*}$hold_repair_options -setup_margin [expr {$eco_setup_margin + $hold_setup_extra}] -max_buffer_percent $hold_buffer_percent]
+set_dont_use $hold_cells
+set_case_analysis 0 [get_ports scan_en]
+global_connect
+unset ::core_reference_pin
+extract_parasitics -for_timing {*}$extraction
+read_sdc $sdc
+
+# Pad the scan hops from the tiles into the top
+# Each core chain enters the top from a tile's scan output, whose delay
+# comes from the tile's view, into one of the top's registers. Sign-off's
+# own extraction read the capturing clock of such a hop 4.5 ps later than
+# here, so each hop with less than the guard over the margin at FF gets a
+# delay cell.
+set padded {}
+foreach tile [get_cells -filter "ref_name == bfn_tile" *] {
+    foreach pin [get_pins -of_objects $tile -filter "direction == output"] {
+        if {![string match scan_out* [get_property $pin lib_pin_name]]} continue
+        foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+            set paths [find_timing_paths -path_delay min -scenes FF -to $load]
+            if {![llength $paths]} continue
+            set slack [expr {[[lindex $paths 0] slack] * 1e12}]
+            if {$slack < $eco_hold_margin + $scan_entry_guard} {
+                lappend padded [list $load $slack]
+            }
+        }
+    }
+}
+puts "eco: [llength $padded] scan hops from the tiles under [expr {$eco_hold_margin + $scan_entry_guard}] ps at FF"
+if {[llength $padded]} {
+    remove_fillers
+    global_route -start_incremental
+    set touched {}
+    foreach entry $padded {
+        lassign $entry load slack
+        set inst [get_full_name [get_cells -of_objects $load]]
+        insert_buffer -buffer_cell $scan_entry_cell -load_pins $load -buffer_name scan_entry -net_name scan_entry
+        lappend touched [driver_of [[[ord::get_db_block] findInst $inst] findITerm [get_property $load lib_pin_name]]]
+        puts [format "eco: delay cell on the scan hop into %s, %.1f ps at FF" [get_full_name $load] $slack]
+    }
+    route_again $touched scan_entry
+}
 
 # Check the routes and antennas after the repair
 detailed_route -check_only -output_drc $build/reports/eco_drc.rpt

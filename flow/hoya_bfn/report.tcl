@@ -120,6 +120,55 @@ proc reference_arrivals {clock corner} {
     return $found
 }
 
+# Registers inside one tile, counted in its routed netlist
+proc tile_register_count {} {
+    global tile_views tile_registers
+    if {![info exists tile_registers]} {
+        set path [file join [file dirname $tile_views] final bfn_tile.v]
+        set file [open $path]
+        set tile_registers [regexp -all -line {^\s*SDFH\w+\s} [read $file]]
+        close $file
+        if {!$tile_registers} {
+            error "no registers in $path"
+        }
+    }
+    return $tile_registers
+}
+
+# Mean clock arrival over every register of the block at a corner, as flat
+# timing counts it: the top's own registers, and each tile's at its clock
+# pin plus the latency inside the tile
+proc block_mean {corner} {
+    global tile_views
+    set times [dict values [register_arrivals core_clk $corner]]
+    set tiles [get_pins -of_objects [get_cells -filter "ref_name == bfn_tile" *] -filter "is_clock==1"]
+    set inside [view_latency $tile_views/bfn_tile_$corner.lib [get_property [lindex $tiles 0] slew_max]]
+    set count [tile_register_count]
+    set sum [tcl::mathop::+ {*}$times]
+    foreach pin $tiles {
+        set sum [expr {$sum + $count * ([clock_arrival $pin $corner] + $inside)}]
+    }
+    expr {$sum / ([llength $times] + $count * [llength $tiles])}
+}
+
+# The top register that a timing run of one corner alone would take as the
+# port budgets' reference: the one nearest the earlier of the top's mean,
+# which sign-off counts, and the block's, which flat timing counts
+proc corner_reference {corner} {
+    set arrivals [register_arrivals core_clk $corner]
+    set target [expr {min([mean [dict values $arrivals]], [block_mean $corner])}]
+    set best ""
+    set best_gap inf
+    dict for {pin time} $arrivals {
+        if {abs($time - $target) < $best_gap} {
+            set best $pin
+            set best_gap [expr {abs($time - $target)}]
+        }
+    }
+    puts [format "reference at %s: %s, %.1f ps from %.1f ps" $corner $best $best_gap $target]
+    return $best
+}
+
 # Offset of a group's registers from the reference mean, or with "all"
 # from the mean of all registers, with their count
 proc group_offset {group corner {from reference}} {
@@ -193,8 +242,8 @@ proc port_registers {} {
 # Clock figures of each corner: register insertion and spread, the port
 # registers' largest distance from the mean of all registers, which the
 # port budgets count from, each group's offset from the reference
-# registers, each tile's clock pin against the reference registers less the
-# tile's own latency, and the memories' clock pins
+# registers, each tile's clock pin against the mean of all registers less
+# the tile's own latency, and the memories' clock pins
 proc report_clocks {stage} {
     global build corners tile_views group_offsets
     set lines {}
@@ -220,7 +269,7 @@ proc report_clocks {stage} {
                 [tcl::mathfunc::max {*}$times] [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}] \
                 $worst $worst_pin]
             if {$clock eq "core_clk"} {
-                set registers $average
+                set registers $all
             }
         }
         foreach {group goal} $group_offsets {

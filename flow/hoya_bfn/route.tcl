@@ -19,7 +19,8 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
 unset_dont_use $hold_cells
-repair_timing -hold {*}$hold_repair_options -setup_margin $route_setup_margin -hold_margin $hold_margin \
+repair_timing -hold {*}$hold_repair_options -setup_margin [expr {$route_setup_margin + $hold_setup_extra}] \
+    -hold_margin $hold_margin \
     -max_buffer_percent $hold_buffer_percent
 set_dont_use $hold_cells
 detailed_placement

@@ -64,16 +64,16 @@ set clock_skew 25
 # stays within the tile's hold, (worst launched hold - 10 ps) / 0.95, about
 # 19 ps for the west registers and 24 ps for the control bus. The park gates
 # stay on the tree, because their enables, decoded from the control ports,
-# keep only 22 ps of setup at SS. The east registers are a group of goal 0:
-# they stay on the registers' mean, fed from tile 7's trunk net through a
-# chain as long as the tile's latency.
+# keep only 22 ps of setup at SS. So do the staging-request registers, whose
+# request logic from the ports left 6.8 ps of setup at SS in flat timing
+# when they ran 14 ps ahead. The east registers are a group of goal 0: they
+# stay on the registers' mean, fed from tile 7's trunk net through a chain
+# as long as the tile's latency.
 set branch_cells {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set group_offsets {
     u_edge_out_* 0
     u_edge_in_* 15
     u_ctrl_bus_g_tile_*_u_cross_gate_* 15
-    u_ctrl_bus_g_tile_*_u_write_gate_* 20
-    u_ctrl_bus_g_tile_*_u_read_gate_* 20
 }
 set trunk_groups {u_edge_out_* 7}
 set trunk_feed_buffer BUFx16f_ASAP7_75t_SL
@@ -90,7 +90,7 @@ set trunk_delay_step 15.0
 set trunk_routed_lead 7.6
 set trunk_aim -4.0
 
-# Clock the memories at least 70 ps ahead of the reference registers at SS,
+# Clock the memories at least 70 ps ahead of the registers' mean at SS,
 # so that the tile's write data meet the memory's 50 ps hold without delay
 # cells. Each gate is fed from its tile's trunk net, with delay buffers of
 # about 20 ps each at SS where its memory pin comes earlier than that. The
@@ -130,6 +130,13 @@ set port_skew_bar 44.4
 set route_adjustment 0.25
 set route_setup_margin 20
 
+# Hold repair keeps this much more setup in hand than the setup repairs.
+# A control port's hold cells sit behind the update logic and delay the
+# update's path too, which at SS counts the port budget from a later
+# reference in flat timing than here: with no more in hand, flat setup from
+# the ports fell to +2.6 ps.
+set hold_setup_extra 10
+
 # Balance the tiles on extracted wires. The block's input ports keep about
 # 9 ps of hold at FF and 15 ps of setup at SS, the routed repair's margins
 # with what it leaves over; the balance acts once the tiles' offset takes
@@ -146,10 +153,10 @@ set balance_cells {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx
 # A group clocked ahead is trimmed on extracted wires where it misses its
 # goal by more than this.
 set group_tolerance 4.0
-# The hold margin covers sign-off's hold floor, which lies about 2 ps below
-# the flow's figure on the scan hops.
 set eco_setup_margin 15
 set eco_hold_margin 10
+set scan_entry_guard 5.0
+set scan_entry_cell HB2xp67_ASAP7_75t_R
 # Each threshold needs fillers of its own implant beside it.
 set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_*
                 DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -2,6 +2,7 @@
 
 source flow/hoya_bfn/setup.tcl
 load_stage place
+source flow/hoya_bfn/report.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -190,6 +191,30 @@ if {$next != [llength $by_x]} {
     error "stitch: [expr {[llength $by_x] - $next}] core flops left over"
 }
 
+# End each chain on a register on the tree, not on one clocked ahead on
+# purpose, whose output hold at the scan output would lose its offset: the
+# last such register of the order moves to its end.
+proc early_item {item} {
+    global group_offsets
+    set gate [first_gate [lindex $item 2 0]]
+    if {$gate eq ""} {
+        return 0
+    }
+    set group [gate_group $gate]
+    expr {$group ne "" && [dict get $group_offsets $group] > 0}
+}
+proc end_on_late {order} {
+    if {![early_item [lindex $order end]]} {
+        return $order
+    }
+    for {set i [expr {[llength $order] - 2}]} {$i >= 0} {incr i -1} {
+        if {![early_item [lindex $order $i]]} {
+            return [concat [lreplace $order $i $i] [list [lindex $order $i]]]
+        }
+    }
+    return $order
+}
+
 set best_length inf
 foreach rows {2 4 8 16} {
     set band [expr {$rows * $row_height}]
@@ -201,6 +226,7 @@ foreach rows {2 4 8 16} {
         set half [expr {[llength $segment] / 2}]
         set order [concat [serpentine [lrange $segment 0 [expr {$half - 1}]] $band up] \
                           [serpentine [lrange $segment $half end] $band down]]
+        set order [end_on_late $order]
         dict set orders $chain $order
         set points [list $tile_point]
         foreach item $order { lappend points [lrange $item 0 1] }
