@@ -31,17 +31,17 @@ hoya_bfn,bench_quarter_end_ns,568
 hoya_bfn,bench_quarter_start_ns,301
 hoya_bfn,bench_steady_end_ns,540
 hoya_bfn,bench_steady_start_ns,184
-hoya_bfn,cell_area_um2,6279.56
+hoya_bfn,cell_area_um2,5594.05
 hoya_bfn,core_area_um2,88518.2
 hoya_bfn,die_area_um2,89969.6
 hoya_bfn,excepted_endpoints,80
 hoya_bfn,exceptions,18
-hoya_bfn,hold_slack_ns,0.007884
+hoya_bfn,hold_slack_ns,0.008968
 hoya_bfn,max_delays_ns,10.8888
 hoya_bfn,period_ns,0.8888
-hoya_bfn,power_mw,302.582
-hoya_bfn,setup_slack_ns,0.022876
+hoya_bfn,power_mw,300.379
+hoya_bfn,setup_slack_ns,0.021936
 hoya_bfn,synth_cells,21330
 hoya_bfn,throughput_gbps,1152.12
 hoya_bfn,timed_endpoints,64790
-hoya_bfn,wire_length_um,335440
+hoya_bfn,wire_length_um,322083
