@@ -48,12 +48,11 @@ proc route_again {insts name} {
     foreach inst $insts {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            if {[$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
             }
-            if {$net ne "NULL"} {
-                $net setDoNotTouch 1
-            }
+            $net setDoNotTouch 1
         }
     }
     global_route -end_incremental

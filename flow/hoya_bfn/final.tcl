@@ -14,6 +14,19 @@ set markers [regexp -all -line {^\s*violation type} [read $report]]
 close $report
 puts "final: $markers routing rule markers"
 
+# Stop on a cell whose supply pins are on no net
+set open_supply 0
+foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr open_supply
+        }
+    }
+}
+if {$open_supply} {
+    error "final: $open_supply supply pins on no net"
+}
+
 # Write the layout and netlist that sign-off and the GDS merge read
 write_db $build/final/$design.odb
 write_def $build/final/$design.def
