@@ -323,3 +323,55 @@ by the sign-off runs. Measured figures are recorded in runs/ and the README.
        ran every check.
      - Run record 017, which compares the layouts' digests with release
        1.0's.
+   * - 28
+     - Review of the hold recovery at the top: clocking the east registers
+       20 to 25 ps after the mean makes their late-derated capture of tile
+       7's outputs that much later at FF, so its 1,280 data paths and the
+       gate enables behind tile 7's valid bits lose that hold, about 2,000 to
+       2,600 more delay cells, and a late branch with no bound at SS can pass
+       the 44.4 ps skew bar.
+     - misses a target
+     - The east registers stay on the mean. They are fed from tile 7's trunk
+       net through a chain as long as the tile's latency, so that launch and
+       capture share the trunk, and the routed repair trims the chain to the
+       mean at FF.
+     - Tile outputs to the top's registers: 889 delay cells against 4,385;
+       east registers -4.8 ps at FF against the reference registers; flat
+       hold into the east registers +10.2 ps; every port register within
+       the bar (33.5 ps at SS). Run records 019 and 020.
+   * - 29
+     - Clocking the control bus 20 to 25 ps early lowers its early-derated
+       launch into every tile by 0.95 S: the into-tile hold of +24.5 ps at
+       FF falls to +5.5 ps at S = 20 and +0.7 ps at S = 25, under the
+       +10 ps floor, and the frozen tile then needs delay cells on the 3,072
+       ``ctrl_i`` nets and on the 1,280 nets from the west registers into
+       tile 0.
+     - misses a target
+     - A group that launches into a tile moves at most (its worst launched
+       hold - 10 ps) / 0.95: the west registers and the cross registers aim
+       at 15 ps. The park registers stay for their enables' setup, and the
+       staging-request registers for their request logic's setup and hold in
+       flat timing.
+     - West registers -10.6 ps and cross registers -18.1 ps at FF; flat hold
+       into the tiles +19.5 ps. Run records 018 to 020.
+   * - 30
+     - Removing about 10,000 delay cells takes about 6 mW from full load and
+       little from quarter load, so the quarter-load ratio (37.3%) rises
+       towards the 40% limit.
+     - risk
+     - The expected rise is stated in the plan, and the power check runs on
+       the new layout.
+     - ``make check-power`` on the release layout: full load 235.06 mW
+       (237.16 mW before), quarter load 37.7% of it (37.3%), idle 1.5%
+       (run record 020).
+   * - 31
+     - An SRAM clock branch early enough to clear the SRAM's 50 ps write
+       hold takes the same amount from the SRAM's read data into the tile's
+       staging register, on a typical-only view.
+     - risk
+     - The read data's hold was measured first: 171.4 ps at FF in release
+       1.1. The SRAM gates are fed from their own tile's trunk net and lead
+       the registers by 57 ps at FF.
+     - SRAM read data into the tiles +143.6 ps of hold at FF on the flow's
+       timing (``make hold-room``); tile outputs to the SRAMs need 3 delay
+       cells against 1,985. Run records 018 to 020.

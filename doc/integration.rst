@@ -12,9 +12,10 @@ block's power and static drop are in the power guide (*Hoya-BFN power and
 static drop*).
 
 Sizes, pin positions, chain lengths and timing figures below come from the
-signed-off layout of release 1.0, built and checked by the clean
-``make signoff`` run of run record 011, and the tables of such figures say
-so in their titles. They change when the block is laid out again.
+signed-off layouts, and the tables of such figures name their run in their
+titles: run record 011 for release 1.0, whose tile, floorplan, pins and
+chains release 1.2 keeps, and run record 020 for the top of release 1.2.
+They change when the block is laid out again.
 
 Hand-off views
 ==============
@@ -171,7 +172,7 @@ corner (``hoya_bfn_func_SS.sdc`` and so on). Read the file of the corner
 that you time, one corner in each session. Both modes name the same
 registers.
 
-.. list-table:: Reference registers of the hand-off constraints (run record 015)
+.. list-table:: Reference registers of the hand-off constraints (tile: run record 015, block: run record 020)
    :header-rows: 1
    :widths: 14 12 25 25 24
 
@@ -187,14 +188,18 @@ registers.
      - ``u_east.g_word[132].data_q[0]$_DFF_P_/CLK``
    * - ``hoya_bfn``
      - ``core_clk``
-     - ``u_ctrl_bus.g_tile[1].cross_q[42]$_DFF_P_/CLK``
-     - ``u_edge_in.g_group[2].valid_q[6]$_DFF_P_/CLK``
-     - ``u_stage_ctrl.g_tile[5].stage2_read_q[9]$_DFF_P_/CLK``
+     - ``u_stage_ctrl.g_tile[7].write4_q[14]$_DFF_P_/CLK``
+     - ``u_ctrl_bus.g_tile[5].park_q[182]$_DFF_P_/CLK``
+     - ``u_ctrl_bus.g_tile[7].park_q[72]$_DFF_P_/CLK``
    * - ``hoya_bfn``
      - ``ring_clk``
-     - ``u_config_ring.u_err_flag_sync.sync_q[7]$_DFF_P_/CLK``
-     - ``u_config_ring.chain_q[8]$_DFFE_PP_/CLK``
-     - ``u_ring_reset_sync.sync_q$_DFF_P_/CLK``
+     - ``u_config_ring.chain_q[2]$_DFFE_PP_/CLK``
+     - ``u_config_ring.settings_q[3]$_DFFE_PP_/CLK``
+     - ``u_ring_reset_sync.meta_q$_DFF_P_/CLK``
+
+The block's files also keep four lines of the flow's constraints that let
+the layout flow name its own reference register. They act only when the
+session sets ``::core_reference_pin``, which your sessions must not set.
 
 The first lines of each file say that it is generated and by which script,
 and give the SHA-256 digests of the flow's constraints, the DEF and the SPEF
@@ -249,7 +254,7 @@ A register at the late edge of the tile's tree, 12 ps behind the mean at SS,
 moves a port by 31.0 ps, and the check refuses it
 (``make check-handoff-sdc-bad``).
 
-.. list-table:: Hand-off constraints against the flow's (run record 015)
+.. list-table:: Hand-off constraints against the flow's (run records 015 and 020)
    :header-rows: 1
    :widths: 16 12 12 15 15 15 15
 
@@ -356,11 +361,11 @@ view only, which the constraints derate by 10% at every corner.
 ``make check-flat`` times the routed block flat at SS and FF in both modes,
 and reports the worst slack of each class of path. It reads the flow's own
 constraints, which measure the reference over all the registers of the flat
-block, so its budgets count from a reference about 10 ps later at SS than
-that of the hand-off constraints, and about 1 ps earlier at FF. The figures of the
-functional mode are these, in ps.
+block, so its budgets count from a reference about 4 ps later at SS than
+that of the hand-off constraints, and about 2 ps earlier at FF. The figures
+of the functional mode are these, in ps.
 
-.. list-table:: Flat timing of the routed block, functional mode (run record 011)
+.. list-table:: Flat timing of the routed block, functional mode (run record 020)
    :header-rows: 1
    :widths: 16 36 12 12 12 12
 
@@ -372,34 +377,34 @@ functional mode are these, in ps.
      - FF hold
    * - From ports
      - From an input port
-     - 6.6
-     - 43.2
-     - 167.3
-     - 6.3
+     - 14.9
+     - 30.0
+     - 171.7
+     - 7.1
    * - To ports
      - To an output port
-     - 165.0
-     - 35.1
-     - 303.4
-     - 12.9
+     - 154.3
+     - 62.2
+     - 303.9
+     - 21.7
    * - Top
      - Between the top's own registers
-     - 155.1
-     - 26.3
-     - 450.6
-     - 8.3
+     - 129.9
+     - 22.6
+     - 449.4
+     - 10.1
    * - Into tiles
      - Through an input pin of a tile
-     - 44.1
-     - 67.2
-     - 306.3
-     - 24.5
+     - 25.7
+     - 61.8
+     - 323.1
+     - 19.5
    * - Out of tiles
      - Through an output pin of a tile
-     - 124.7
-     - 45.6
-     - 437.3
-     - 14.1
+     - 125.4
+     - 26.1
+     - 438.0
+     - 10.2
    * - Tiles
      - Between the registers of one tile
      - 94.0
@@ -597,12 +602,21 @@ change from the reference edge on, and outputs change no earlier than it.
 The hand-off constraints name the register nearest the mean arrival at the
 top's 7,370 registers, measured with the tiles as cells. The flow's own
 constraints, read in flat timing, measure the mean over all 59,762
-registers, those of the tiles included. The top's tree delays its
-registers by the tiles' internal insertion, so that the tiles' registers are
-balanced to the top's within a few ps at FF and run about 10 ps behind at SS.
-The flat reference therefore lies close to the block's own.
+registers, those of the tiles included. The top's trunk delivers the tiles'
+clock so that their registers arrive with the mean of the top's registers,
+within a few ps at every corner, so the flat reference lies close to the
+block's own.
 
-.. list-table:: Mean clock arrival of core_clk at the registers, flat timing (run record 011)
+Not every register of the top sits on that mean. The west registers run
+about 11 ps ahead at FF and the control bus's cross registers about 18 ps,
+so that a port bit needs less hold delay. The east registers are clocked
+from tile 7's branch of the trunk and the staging SRAMs from their own
+tile's branch, 57 ps ahead at FF. The specification's section Clock plan
+gives each group and its offsets at SS, TT and FF. Every port register
+stays within 44.4 ps of the mean at every corner, and the port budgets
+still count from that mean, so you time the block as before.
+
+.. list-table:: Mean clock arrival of core_clk at the registers, flat timing (run record 019)
    :header-rows: 1
    :widths: 12 22 22 22 22
 
@@ -612,15 +626,15 @@ The flat reference therefore lies close to the block's own.
      - All, 59,762 registers
      - Tiles less top
    * - SS
-     - 332.3 ps
-     - 343.7 ps
-     - 342.3 ps
-     - 11.4 ps
+     - 339.1 ps
+     - 343.8 ps
+     - 343.2 ps
+     - 4.7 ps
    * - FF
-     - 219.3 ps
-     - 218.3 ps
+     - 220.5 ps
      - 218.4 ps
-     - -1.0 ps
+     - 218.6 ps
+     - -2.1 ps
 
 ``core_rst_n`` and ``ring_rst_n`` are asynchronous, active low, and
 synchronized inside by two flops each. Hold each low for at least 4 cycles of

@@ -2,6 +2,178 @@
 Hoya-BFN releases
 =================
 
+Release 1.2
+===========
+
+Release 1.2 recovers most of the top's hold cells through its clock plan. It
+changes no RTL, no bench and not the tile, whose layout is that of release
+1.1 byte for byte. The top's layout scripts and the documents change, and
+the top's functional constraints gain four lines through which only the
+layout flow may name its own reference register. Both levels passed the
+release runs of the sign-off command in the clean ``make signoff`` run of
+run record 020::
+
+    SIGNOFF PASS bfn_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+    SIGNOFF PASS hoya_bfn: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+What changed
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - Why, and what it gives
+   * - Hold is repaired once, at routing, padding only the ends that miss
+       the margin, with RVT delay cells of two to four stages
+     - The tree stage's repair and the routing stage's each added their own
+       cells to the same paths, and both padded ends that already met their
+       margin. One RVT cell of 26 to 46 ps at FF now covers most bits (run
+       records 018 and 019).
+   * - The west registers and the control bus's cross registers run about
+       11 and 18 ps ahead of the other registers at FF, on branch buffers
+     - A port bit needs about 43 ps of hold delay against the mean; the
+       offset takes part of it. Each group stays within the hold of its
+       paths into the tiles (specification, section Clock plan).
+   * - The east registers are fed from tile 7's branch of the trunk
+     - Launch and capture of tile 7's outputs share the trunk, so the
+       derates act only below it: 889 delay cells between the tiles'
+       outputs and the top's registers, against 4,385.
+   * - Each staging SRAM's clock gates are fed from its own tile's branch
+       of the trunk, 57 ps ahead of the registers at FF
+     - The tile's write data meet the SRAM's 50 ps hold without delay cells
+       (3 left, against 1,985), and the read data keep 143.6 ps of hold into
+       the tile.
+   * - The routed repair trims the groups and the east registers' chain,
+       repairs hold again against the reference that sign-off and flat
+       timing take at FF, and pads the scan hops from the tiles into the top
+     - Every class of flat timing and both sign-off slacks stay at or above
+       the lower of their release 1.1 figures and +10 ps (run record 019).
+   * - The final stage reports the top's clocks at SS, TT and FF and stops
+       on a port register beyond the 44.4 ps skew bar
+     - The bar is held at every corner in the project's own clock report
+       (33.5 ps at SS, 24.5 ps at TT, 19.7 ps at FF).
+   * - New measuring commands: ``make hold-room``, ``make hold-cell-table``,
+       and the classes of ``make hold-cells``
+     - They gave the diagnosis of run record 018 and judged each attempt.
+
+Figures against release 1.1
+---------------------------
+
+============================================  =================  ====================
+Figure                                        Release 1.1        Release 1.2
+============================================  =================  ====================
+Top hold cells                                19,710             9,254
+Their area (um2)                              1,431.5            757.5
+Hold cells' power at full load, block (mW)    11.86              9.56
+Top own cells, placed                         50,525             41,039
+Block cells, placed                           262,549            253,063
+Standard-cell power at full load (mW, TT)     237.16             235.06
+Idle and quarter-load ratios                  1.3%, 37.3%        1.5%, 37.7%
+Sign-off setup at SS, top (ps)                +22.9              +21.9
+Sign-off hold at FF, top (ps)                 +7.9               +9.0
+Flat setup from ports at SS (ps)              +6.6               +14.9
+Flat hold at FF from ports (ps)               +6.3               +7.1
+Flat hold at FF inside tiles (ps)             +5.4               +5.4
+Flat hold at FF into tiles (ps)               +24.5              +19.5
+Flat hold at FF out of tiles (ps)             +14.1              +10.2
+Flat hold at FF to ports (ps)                 +12.9              +21.7
+Flat hold at FF inside the top (ps)           +8.3               +10.1
+Port-register skew, SS / TT / FF (ps)         8.2 / 7.3 / 8.0    33.5 / 24.5 / 19.7
+Top's sign-off drop, VDD / VSS                1.598% / 1.574%    1.591% / 1.567%
+Block drop at 1.25x full load, VDD / VSS      2.014% / 2.081%    2.003% / 2.074%
+============================================  =================  ====================
+
+The figures of release 1.1 are those of run record 017, those of release
+1.2 of run record 020. The block's hold-cell power includes that of the
+eight tiles' own hold cells, about 7.2 mW in both releases, so the top's
+fell from about 4.7 mW to 2.3 mW.
+
+Known limitations
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Limitation
+     - Figure and reason
+   * - Sampled DRC windows at the top
+     - The sign-off deck runs on a sample of windows. Every one of the
+       tile's 84 windows was checked over ten draws (run record 010), and the
+       tile's GDS is that of release 1.0. Nine draws of the new top, eight
+       with ``--seed`` and the release run's own, checked 478 of its 950
+       windows with no marker: 325 of the 482 outside the tiles and 153 of
+       the 468 over them. 157 windows outside the tiles were never drawn,
+       73 of them in the north band over the SRAMs (run record 020).
+   * - Typical-only SRAM view
+     - The staging SRAM has a typical timing and power view only. Paths into
+       and out of it are derated by 10% at every corner, and its power
+       (Liberty energy plus the specification's 2.0 mW each) is an estimate.
+       The SRAM's clock now leads the registers by 57 ps at FF, and its read
+       data keep 143.6 ps of hold into the tiles on that view.
+   * - No SRAM layout
+     - The SRAM model has no drawn layout, so the GDS holds an empty
+       abstract cell for it, and DRC and LVS see only its LEF pins.
+   * - LVS without devices
+     - The PDK has no LVS deck. Sign-off traces the GDS's metal and vias to
+       the cells' pins and extracts no device.
+   * - No ATPG patterns
+     - The flow generates no test patterns. The own scan check shifts a
+       pattern through every chain (integration notes, section Test).
+   * - Hold cells
+     - 9,254 of the top's 41,039 own cells (757.5 um2) are hold cells,
+       7,079 of them behind the data and control ports. The park registers
+       of the control bus stay on the tree, because their gates' enables
+       keep too little setup at SS, and most port bits still need one delay
+       cell. The tile keeps its 2,197 hold cells, nearly one on each west
+       input; run record 018 says what cutting them would take.
+   * - Narrow timing margins
+     - Flat timing keeps +10.2 ps of hold out of the tiles and +5.4 ps
+       inside them at FF, and sign-off +9.0 ps of hold at FF on the top.
+       Sign-off's own extraction reads some of the top's clock nets up to
+       4.5 ps later than the flow's, which the flow covers with its 10 ps
+       hold margin and with a delay cell on each scan hop from a tile that
+       comes within 5 ps of it.
+   * - Reference register of the flow's second hold repair
+     - The routed repair repairs hold once more against the register that a
+       run at FF alone takes as the port budgets' reference, and names it to
+       the constraints through a variable that only the flow sets. Sign-off,
+       flat timing and the hand-off constraints read the constraints as
+       before, and the hand-off files keep those four lines, which act only
+       when a session sets ``::core_reference_pin``.
+   * - Scan chains cross between groups
+     - The chains are stitched by place, so the south band's chains pass
+       between cross and park registers many times, and each crossing sees
+       the cross registers' offset. Only the chains' ends are kept off the
+       early registers. Placing each group's registers together in its
+       chains raised the count by about 1,400 (run record 019).
+   * - Repeatability of the hold-cell count
+     - The flow repeats at a fixed thread count, but a change before the tree
+       moves the repairs' results by several hundred cells (run record 019).
+   * - Reference registers of the hand-off constraints
+     - The files name the register that the procedure picks in the flow's
+       timer on the project's extraction. Sign-off's own sessions pick
+       others. In the flow's timer 73 of the tile's outputs miss the tile's
+       own partition budget at SS by up to 14.2 ps, where sign-off gives the
+       tile's worst output +14.6 ps (run record 015). The block's ports pass
+       in both.
+   * - Survivors of the mutant check
+     - The RTL and the bench are those of release 1.1, and so are the
+       mutant draws' results and their reasons (run record 013).
+   * - Bench time
+     - The bench took 22.1 s (tile) and 25.5 s (top) of the 40 s allowed in
+       the release runs, on a loaded machine.
+   * - SRAM pin check around resets
+     - The bench does not check the SRAM pins on the five edges after an
+       edge that may or may not see a core reset, and before the first
+       reset.
+   * - Error flags of idle tiles
+     - Each tile's masked bubble as its last event falls while ``err_clear``
+       is set, so it shares a capture with the other tiles. A tile whose
+       ``err_o`` does not fall still fails once ``err_clear`` falls.
+
 Release 1.1
 ===========
 
@@ -57,8 +229,8 @@ What changed
      - 557 of the top's 950 windows are now checked, against 294, with no
        marker (run record 016).
 
-Known limitations
------------------
+Known limitations of release 1.1
+--------------------------------
 
 .. list-table::
    :header-rows: 1

@@ -551,12 +551,111 @@ south-centre.
 Clock plan
 ==========
 
-The top's tree starts at the south-centre pin. It balances the eight tiles'
-clock pins to one latency, and it delays every register of the top by the
-tile's internal insertion, which it reads from the tile's timing views. The
-top's port registers, control-bus registers, staging stages and SRAM clock
-pins thereby see the same clock as the registers inside the tiles, and the
-abutted tile-to-tile paths see only the residual skew of two trees.
+The top's clock starts at the south-centre pin. The eight tiles hang on a
+trunk of their own, a balanced binary tree of buffers in the south band,
+and the top's registers on the tree that the tree builder makes. The trunk
+is balanced so that the tiles' registers, at the tile's clock pin plus the
+tile's internal insertion read from its timing views, arrive with the mean
+of the top's registers. The abutted tile-to-tile paths thereby see only the
+residual skew of two trees, and the port budgets, which count from the mean
+of the top's registers in the top's own timing and from the mean of all the
+block's registers in flat timing, lie close together in both.
+
+The port budgets count from the mean clock arrival of the top's own
+registers. A register that takes a port's input is clocked late-derated and
+the budget's reference early-derated, over two clock paths of about 220 ps
+at FF that share only the clock port, so each input bit needs about 43 ps
+of hold delay with no offset. The clock plan therefore runs some groups of
+registers ahead of the others and feeds others from the trunk, as the table
+gives. Registers in no group are the reference registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Group
+     - Clock
+     - Bound
+   * - West registers (``u_edge_in``)
+     - Ahead by a goal of 15 ps at FF, on branch buffers one tree level up
+     - Their hold into tile 0: (28.6 - 10) / 0.95 = 19.6 ps. Their gates'
+       enables keep 36 ps of setup at SS.
+   * - Cross registers of the control bus
+     - Ahead by a goal of 15 ps at FF, on branch buffers
+     - Their hold into each tile's ``ctrl_i``: (32.6 - 10) / 0.95 = 23.8 ps
+   * - Park and staging-request registers of the control bus
+     - On the tree
+     - The park gates' enables, an OR of the step's park bits from the
+       ports, keep only 22 ps of setup at SS. The request logic from the
+       ports left too little setup and hold in flat timing when the
+       staging-request registers ran 14 ps ahead.
+   * - East registers (``u_edge_out``)
+     - Fed from tile 7's trunk net through a chain as long as the tile's
+       latency, at the mean of all registers at FF
+     - The east outputs' hold, whose budget counts from that mean
+   * - SRAM clock gates
+     - Fed from their own tile's trunk net, at least 70 ps ahead of the
+       registers' mean at SS
+     - The SRAM's read data into the tile's staging register, which keep
+       over 100 ps of hold at FF
+   * - Staging stages, error flags, ring
+     - On the tree
+     - Reference registers
+
+Each group's first clock gates move to branch buffers fed from a tree net one
+or two levels up, and the branch buffers of a group take the drive that
+brings the group nearest its goal. The routed repair stage measures each
+group on extracted wires, tries the drives again where a group misses its
+goal by more than 4 ps, and lengthens or shortens the east registers' chain,
+or changes the drive of its last buffer, after it balances the tiles. The
+scan chains cross between groups, and each crossing sees the offset once. No
+chain ends on a register that runs ahead, whose scan output would lose the
+offset from its hold.
+
+The east registers capture tile 7's outputs. Fed from the trunk, they share
+the clock path down to tile 7's trunk net with the registers that launch
+those outputs, so the derates act only below the split. The SRAMs share
+their tile's trunk likewise, on the write data from the tile and on the read
+data back into it.
+
+On the routed top of release 1.2 the groups stand as follows, in ps, the
+groups against the reference registers' mean and the tiles' registers and
+the SRAM clock pins against the mean of all the top's registers (run record
+019).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Group
+     - SS
+     - TT
+     - FF
+   * - West registers
+     - -11.0
+     - -10.2
+     - -10.6
+   * - Cross registers
+     - -25.2
+     - -20.6
+     - -18.1
+   * - East registers
+     - +8.8
+     - +0.1
+     - -4.8
+   * - Tiles' registers
+     - +1.9
+     - -1.3
+     - -2.7
+   * - SRAM clock pins (mean)
+     - -92.0
+     - -68.9
+     - -57.3
+
+The groups ahead pull the mean of all the top's registers, from which the
+port budgets count, about 4 to 5 ps ahead of the reference registers. Every
+port register stays within the 44.4 ps skew bar of that mean: 33.5 ps at
+SS, 24.5 ps at TT and 19.7 ps at FF.
 
 Inside a tile the root gate sits before the tile's own tree, so its enable
 path ends one tile insertion earlier than the registers whose clock it gates.
@@ -609,7 +708,8 @@ on the branches of the two trees that are not common and from the top's
 balance error, is not part of the tile's budgets. Flat timing across the
 hierarchy checks those paths, and a shortfall is repaired inside the tiles,
 because the channels hold no cells. The SRAM's data inputs ask for 50 ps of
-hold in their view, which the top meets with its own delay in the north band.
+hold in their view, which the top meets by clocking the SRAM ahead from the
+tile's trunk net (see `Clock plan`_).
 
 The interface document lists the resulting budget of every tile port. Where
 flat timing and these budgets differ, flat timing decides.

@@ -230,3 +230,69 @@ file named in the first column.
      - +5.3 / +7.9
      - as 011
      - 0
+   * - `018 <018-hold-diagnosis.rst>`_
+     - 57bd461 (layout of 017)
+     - top
+     - hold room and hold cells of the routed top, no new layout
+     - 50,525
+     - 6,279.6
+     - +20.4 (flow)
+     - 0
+     - +8.3 (flow, FF)
+     - as 011
+     - 0
+   * - `019 <019-hold-recovery.rst>`_ (attempt 1)
+     - after 6195d9e
+     - top
+     - routed repair
+     - 42,341
+     - not counted
+     - +18.6 (flow)
+     - 0
+     - +10.1 (flow, FF)
+     - 0
+     - 0
+   * - `019 <019-hold-recovery.rst>`_ (attempt 2)
+     - after 6195d9e
+     - top
+     - routed repair
+     - 40,942
+     - not counted
+     - +16.5 (flow)
+     - 0
+     - +10.0 (flow, FF)
+     - 0
+     - 0
+   * - `019 <019-hold-recovery.rst>`_ (attempt 3)
+     - e1bba56
+     - top
+     - routed repair, flat timing
+     - 39,950
+     - not counted
+     - +15.9 (flow)
+     - 0
+     - +10.1 (flow, FF)
+     - 0
+     - 0
+   * - `019 <019-hold-recovery.rst>`_ (released)
+     - 3369ba4
+     - top
+     - routed repair, flat timing, sign-off timing
+     - 41,039
+     - 5,594.1
+     - +21.9
+     - 0
+     - +9.0
+     - 0
+     - 0
+   * - `020 <020-release-1-2.rst>`_
+     - f7ce3f0
+     - both
+     - clean ``make signoff`` with ``--release``, PASS on both levels
+     - 26,503 / 41,039
+     - 4,304.0 / 5,594.1
+     - +14.6 / +21.9
+     - 0
+     - +5.3 / +9.0
+     - 0
+     - 0 in 478 of 950 top windows (nine draws)

@@ -13,24 +13,23 @@ integration are in [doc/integration.rst](doc/integration.rst).
 
 ![routed block](doc/images/hoya_bfn.png)
 
-**Status: signed off, release 1.1.** One clean `make signoff` run of commit
-4fdcaa5, into an empty build folder, with the release bars
-(`SIGNOFF_FLAGS="--release -j 4"`), rebuilt both levels with the same
-layouts as release 1.0 and gave SIGNOFF PASS for `bfn_tile` (29 checks) and
-`hoya_bfn` (30 checks), and every own check passed (run record 017).
-[signoff/pending](signoff/pending) is empty. Release 1.1 adds a bench check
-of every staging SRAM's pins, directed error tests, idle and quarter-load
-power runs from a known state, and hand-off constraints that stand alone.
-The release note is [doc/release.rst](doc/release.rst), and the power and
-drop figures are in [doc/power.rst](doc/power.rst). The RTL is frozen as of
-commit a4a3862 (tile die 55.404 x 135.270 um, block die 490.752 x
-183.330 um).
+**Status: signed off, release 1.2.** One clean `make signoff` run of commit
+f7ce3f0, into an empty build folder, with the release bars
+(`SIGNOFF_FLAGS="--release -j 4"`), rebuilt both levels, the tile with the
+same layout as release 1.1, and gave SIGNOFF PASS for `bfn_tile`
+(29 checks) and `hoya_bfn` (30 checks), and every own check
+passed (run record 020). [signoff/pending](signoff/pending) is empty.
+Release 1.2 recovers most of the top's hold cells through its clock plan:
+9,254 against 19,710, with every timing figure at or above the lower of its
+release 1.1 value and +10 ps (run records 018 and 019). The release note
+is [doc/release.rst](doc/release.rst), and the power and drop figures are
+in [doc/power.rst](doc/power.rst). The RTL is frozen as of commit a4a3862
+(tile die 55.404 x 135.270 um, block die 490.752 x 183.330 um).
 
 ## Targets and results
 
-Every figure below comes from the clean `make signoff` run of commit 4fdcaa5
-(run record 017), whose layouts equal those of run record 011, unless the
-row names another run. The table of all runs
+Every figure below comes from the clean `make signoff` run of commit f7ce3f0
+(run record 020), unless the row names another run. The table of all runs
 is in [runs/](runs/README.rst).
 
 | Target | Limit | Result | Source |
@@ -40,35 +39,37 @@ is in [runs/](runs/README.rst).
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 29 checks | tile sign-off |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks | top sign-off |
 | Tile cells | about 23,000 placed, 46,000 ceiling | 26,503 placed, 21,042 synthesized | tile sign-off |
-| Top own cells | about 16,000, 32,000 ceiling | 50,525 placed (19,710 of them hold cells), 21,330 synthesized | top sign-off, `make hold-cells` |
-| Setup at SS, func | not negative | tile +14.6 ps, top +22.9 ps | sign-off, SS |
-| Hold at FF, func | not negative | tile +5.3 ps, top +7.9 ps | sign-off, FF |
-| Flat timing, whole block | every class not negative | SS setup +6.6 ps (from ports), FF hold +5.4 ps (inside tiles), +6.3 ps (from ports) | `make check-flat` |
-| Timing views | within 5 ps optimistic | tile 2.98 ps, block 0.59 ps worst | `make check-views` |
+| Top own cells | about 16,000, 32,000 ceiling | 41,039 placed (9,254 of them hold cells), 21,330 synthesized | top sign-off, `make hold-cells` |
+| Top hold cells | at most 9,855, half of release 1.1's 19,710 | 9,254, 757.5 um2 (19,710, 1,431.5 um2 at release 1.1) | `make hold-cells`, run record 019 |
+| Block placed cells | about 200,000 | 253,063 (8 x 26,503 + 41,039), against 262,549 at release 1.1 | tile and top sign-off |
+| Setup at SS, func | not negative | tile +14.6 ps, top +21.9 ps | sign-off, SS |
+| Hold at FF, func | not negative | tile +5.3 ps, top +9.0 ps | sign-off, FF |
+| Flat timing, whole block | every class not negative | SS setup +14.9 ps (from ports), FF hold +5.4 ps (inside tiles), +7.1 ps (from ports) | `make check-flat` |
+| Port-register skew | within 44.4 ps of the registers' mean at every corner | 33.4 ps at SS, 24.7 ps at TT, 20.1 ps at FF (flow's clock report: 33.5, 24.5, 19.7 ps) | top sign-off, final stage's clock report |
+| Timing views | within 5 ps optimistic | tile 2.98 ps, block 0.48 ps worst | `make check-views` |
 | Tile outline | 2.5:1 at 52%, at most 7,500 um2 | 53.244 x 133.110 um core, 2.50:1, 52.2% at floorplan, die 7,494.5 um2 | tile sign-off, `make checks` |
 | Block outline | channels at most 10 um, at most 90,000 um2 | 490.752 x 183.330 um (89,969.6 um2), channels 2.052 um | top sign-off |
-| SLVT share | at most 25% of cells | block 12.3% (tile 11.7%, top 14.9%) | `make checks` |
+| SLVT share | at most 25% of cells | block 11.8% (tile 11.7%, top 12.0%) | `make checks` |
 | Flops behind clock gates | at least 95% | 99.93% | `make checks` |
-| Idle power ratio | at most 15% of full load | 1.3%, no signal unknown in the window | `make check-power`, TT |
-| Quarter-load power ratio | at most 40% of full load | 37.3%, no signal unknown in the window | `make check-power`, TT |
+| Idle power ratio | at most 15% of full load | 1.5%, no signal unknown in the window | `make check-power`, TT |
+| Quarter-load power ratio | at most 40% of full load | 37.7% of 235.06 mW (37.3% of 237.16 mW at release 1.1), no signal unknown in the window | `make check-power`, TT |
 | Staging SRAM enables | only on steps that stage or release | held to the plan on every edge of every run, RTL and both netlists; 100% of cycles at full load, 0% idle and at quarter load | sign-off bench and gate-level runs, `make power-tables` |
 | Static drop, tile | 0.5% at full load | 0.241% VDD, 0.244% VSS, from the M7 feed points | tile sign-off |
-| Static drop, top | 1.9% at full load | 1.598% VDD, 1.574% VSS, at the SRAMs (estimate) | top sign-off |
-| Static drop, block at 1.25x full load | 3% per rail | VDD 2.014%, VSS 2.081% (estimate) | `make check-ir`, TT |
+| Static drop, top | 1.9% at full load | 1.591% VDD, 1.567% VSS, at the SRAMs (estimate) | top sign-off |
+| Static drop, block at 1.25x full load | 3% per rail | VDD 2.003%, VSS 2.074% (estimate) | `make check-ir`, TT |
 | Scan | 4 chains a tile, 33 at the block | all 37 chains shift, 1,865 to 1,866 flops a block chain | `make checks` |
 | Four-state reset | no control output unknown | 0 unknown samples, RTL and netlists | `make checks` |
 | Coverage, mutants | 90%; 85% and 70% of mutants | 100% lines and branches; top 30 of 30 and 17 of 20, tile 30 of 30 and 20 of 20 (second and third draws in run record 013) | sign-off |
-| Bench time | all runs within 40 s | top 30.8 s, tile 29.1 s, on a loaded machine | sign-off bench |
-| Hand-off constraints | stand alone | no outside file; every port within 0.001 ps of the flow's constraints at SS and FF | `make check-handoff-sdc`, run record 015 |
+| Bench time | all runs within 40 s | top 25.5 s, tile 22.1 s, on a loaded machine | sign-off bench |
+| Hand-off constraints | stand alone | no outside file; every port within 0.001 ps of the flow's constraints at SS and FF | `make check-handoff-sdc` |
 
 Known limitations are listed with their figures in the release note. The
 DRC deck runs on a sample of windows: all 84 of the tile's were checked over
-ten draws (run record 010), and 557 of the top's 950 over fourteen (run
-record 016), with no marker. 117 windows outside the tiles, most of them over
-the staging SRAMs, were never drawn. The staging SRAM has a typical-only view, so the paths through it,
-its power and the top's drop are estimates. The top's hold cells come
-mainly from the inputs' 0 ps minimum delay and from clock paths that tile
-and top do not share (run record 008).
+ten draws (run record 010), and nine draws checked 478 of the release 1.2 top's 950,
+with no marker (run record 020). The staging SRAM has a typical-only view,
+so the paths through it, its power and the top's drop are estimates. The
+top's remaining hold cells stand mostly behind the control and west data
+ports, whose minimum input delay is 0 ps (run records 018 and 019).
 
 ## Building and testing
 
@@ -92,10 +93,13 @@ and runs every own check (`checks`, `check-floorplan-final`, `check-power`,
 constraints of both levels, and `check-handoff-sdc`. It took 108 minutes in
 run record 011. `make release` runs the sign-off command with `--release` on
 both levels, against the recorded figures, and
-`make signoff SIGNOFF_FLAGS="--release -j 4"` does both in one run (134
-minutes on a shared machine in run record 017).
+`make signoff SIGNOFF_FLAGS="--release -j 4"` does both in one run (106
+minutes on a shared machine in run record 020).
 `make power-tables` and `make scan-table` regenerate the tables of the power
-guide and the scan chains from the results. A layout stage runs again only
+guide and the scan chains from the results. `make hold-room` measures the
+hold and setup room of the top's register groups and the worst and middle
+hold path of each class on the routed top, and `make hold-cell-table` lists
+the library's delay cells. A layout stage runs again only
 when the content of its inputs changes; results go to `build/`.
 
 You need the installed `signoff` command, which is the project's sign-off,
