@@ -481,15 +481,17 @@ are sampled at the rising edge of ``ring_clk``.
      - 0
      - While 1, the sticky error flags are held clear
    * - 15:10
-     - reserved
-     - 
+     - ``err_mode``
+     - config
      - 0
-     - Read as 0, ignored on update
+     - 6'b000001 selects the first-error capture, every other value the
+       sticky flags. Reads back as 6'b000001 or 0
    * - 23:16
-     - ``err_flag[7:0]``
+     - ``err_status[7:0]``
      - status
      - 0
-     - Sticky schedule-error flag of tile k, captured at update
+     - Bit k for tile k: the sticky flags, or the first-error capture, as
+       ``err_mode`` selects. Captured at update
    * - 31:24
      - block identifier
      - status
@@ -514,9 +516,10 @@ Shift and update
      - ``sr`` shifts right by one, ``ring_data_i`` enters bit 31
    * - 0
      - 1
-     - The configuration loads from ``sr[9:0]``, and ``sr`` captures the new
-       configuration in bits 15:0 (reserved bits 0), the synchronized error
-       flags in bits 23:16 and the block identifier in bits 31:24
+     - The configuration loads from ``sr[15:0]``, and ``sr`` captures the new
+       configuration in bits 15:0 (``err_mode`` as it reads back), the
+       synchronized error status in bits 23:16 and the block identifier in
+       bits 31:24
    * - 0
      - 0
      - Nothing changes
@@ -531,39 +534,110 @@ out, which can carry the next configuration in.
 Crossings
 ---------
 
-Each of the 10 configuration bits crosses to ``core_clk`` through its own
+The ring stores ``err_mode`` as one bit, 1 for 6'b000001. That bit and the
+10 other configuration bits each cross to ``core_clk`` through their own
 two-flop synchronizer. A new value acts in the core from the second or third
 core edge after the ring edge that loaded it, and each bit may take that edge
 independently. ``net_en`` acts at the block's west register and
-``stg_en[k]`` at the first staging stage (edge S). The error flags cross to
-``ring_clk`` through two-flop synchronizers in the same way.
+``stg_en[k]`` at the first staging stage (edge S).
+
+The error status crosses to ``ring_clk`` through a two-flop synchronizer on
+each bit. A change of the status register at core edge x is captured by an
+update at the fourth ring edge after x or later, may be captured at the
+third, and is not captured at the second or earlier. Each bit may take its
+ring edge independently.
 
 
-Error flags
-===========
+Error flags and first-error capture
+===================================
+
+Each tile reports a schedule error on ``err_o``, and the block keeps two
+records of the reports: sticky flags, which say which tiles had an error
+since the last clear, and a capture of the first wave that had an error. The
+ring reads one of them at a time through ``err_status``.
 
 .. list-table::
    :header-rows: 1
    :widths: 16 18 66
 
-   * - Flag
+   * - Item
      - Where
      - Behaviour
    * - ``err_o``
      - tile port
      - 1 for one cycle, from edge e+2k+2, for a step of wave e that had a
-       schedule error at tile k. Cleared by core reset.
+       schedule error at tile k. The block samples it at edge e+2k+3.
+       Cleared by core reset.
    * - ``err_flag[k]``
      - top, core domain
-     - Set by tile k's ``err_o``. Cleared by core reset and held clear while
-       ``err_clear`` is 1, and the clear wins over a set in the same cycle.
-       Read through ``sr[16+k]`` after an update. A ring reset does not
-       clear it.
+     - Set at the edge at which the block samples tile k's ``err_o``.
+       Cleared by core reset and held clear while ``err_clear`` is 1, and the
+       clear wins over a set in the same cycle. A ring reset does not clear
+       it.
+   * - aligned vector ``a[7:0]``
+     - top, core domain
+     - Tile k's report is delayed by 2(7-k) cycles, so in the cycle from
+       edge e+16 to edge e+17 bit k is 1 if tile k reported wave e. The
+       delay discards every report that the block samples while it sees
+       ``err_clear`` at 1 or the core reset.
+   * - ``first[7:0]``
+     - top, core domain
+     - The aligned vector of the first wave with a report after the last
+       clear or core reset, held until the next one (see below)
+   * - status register
+     - top, core domain
+     - Takes ``first`` at each core edge while the core's copy of
+       ``err_mode`` selects the capture, and the sticky flags otherwise, as
+       they stood before that edge. Cleared by core reset. Read through
+       ``sr[23:16]`` after an update
 
-A schedule error is one of the following, and two in one step give one flag:
+Capture
+-------
+
+Let R be the last core edge at which the error registers see ``err_clear``
+at 1 or the core reset. A report that the block samples at edge R or
+earlier never reaches ``first``, and one sampled from edge R+1 on is kept.
+``first`` is 0 from edge R through edge R+14. From edge R+15 on, at the
+first edge e+17 at which ``first`` is still 0 and the aligned vector of wave
+e is not 0, ``first`` takes that vector. It then holds until the next clear
+or core reset. The earliest wave that it can take is e = R-2, whose tile 0
+report is sampled at edge R+1.
+
+``first`` therefore holds one whole wave, every report of which was sampled
+after R, and never part of a wave. Every bit set in ``first`` is also set in
+the sticky flags. The capture runs in either ``err_mode``, so a change of
+``err_mode`` at any time, also while a report is in the delay, leaves the
+delay and ``first`` as they are. Only the status register follows it.
+
+Reading
+-------
+
+A report of wave e at tile k sets the flag at edge e+2k+3 and the status
+register, with the flags selected, at edge e+2k+4. With the capture
+selected, ``first`` is set at edge e+17 and the status register at edge
+e+18. The crossing to ``ring_clk`` then takes three or four ring edges, as
+given under Crossings.
+
+The eight status bits cross independently, so an update within about two
+ring cycles of a change of the status register can take part of the new
+value (0x04 for 0x24, say). To read the capture, you read ``sr`` until two
+successive reads agree. A read, 32 shifts and an update, takes at least 33
+ring cycles, so a part value never appears in two successive reads. The
+same holds after a change of ``err_mode``.
+
+Schedule errors
+---------------
+
+A schedule error is one of the following, and two in one step give one
+report:
 
 * an insertion onto an output that still holds a valid word after removal
 * a write mask bit on an output whose word is a bubble after the exchange
+
+Release 1.2 differs in this section. It has no capture, its ``sr[15:10]``
+are reserved (read as 0 and ignored on update), and ``sr[23:16]`` reads the
+sticky flags, which reach it one core cycle earlier, because no status
+register stands between the flags and the synchronizers.
 
 
 Scan
@@ -637,16 +711,22 @@ transfer while the logic behind it is in reset.
    * - core alone
      - Every valid bit (block edges, tile west, east and park), the
        control-bus registers (cross and park bits 0), every staging stage,
-       the tiles' read mask and error registers, and the sticky error flags.
-       Words in flight and staging writes not yet at the SRAM are lost.
+       the tiles' read mask and error registers, the sticky error flags, the
+       error delay, ``first`` and the status register. The capture's hold-off
+       counts from the last edge at which the core sees the reset. Words in
+       flight and staging writes not yet at the SRAM are lost.
      - The ring, its configuration and its shift register. Data registers,
        park data and SRAM contents keep their values. ``east_valid_o`` is 0
        and ``east_data_o`` holds.
    * - ring alone
      - The ring's shift register and configuration. The core sees the reset
-       configuration (``net_en`` 1, ``stg_en`` all 1, ``err_clear`` 0) from
-       the second or third core edge after the ring's registers reset.
-     - Core traffic, control and staging. The sticky error flags.
+       configuration (``net_en`` 1, ``stg_en`` all 1, ``err_clear`` 0,
+       ``err_mode`` 0) from the second or third core edge after the ring's
+       registers reset. If ``err_clear`` was 1, the reset ends the clear, and
+       the capture's hold-off counts from the last core edge that sees it.
+     - Core traffic, control and staging. The sticky error flags, the error
+       delay and ``first``. The status register follows ``err_mode`` to the
+       sticky flags.
    * - both
      - All of the above
      - Data registers, park data and SRAM contents
@@ -664,6 +744,13 @@ earlier is ignored. The rule applies to each transfer by the edge at which it
 is sampled: a west word at e, a control update of tile k at e+2k+1, a staging
 request of tile k at e+2k-2, and a ring shift or update at its ``ring_clk``
 edge.
+
+The first ring update after a ring reset captures the error status that the
+core's status register held three or four ring edges before it, with
+``err_mode`` read back as 0. After a core reset the status register is 0, so
+an update at least four ring edges after the last core edge that sees the
+reset reads ``sr[23:16]`` as 0, and ``first`` takes no wave before edge
+R+15.
 
 After a core reset the sequencer must send a control update to every tile,
 each sampled at r+3 or later, before it holds settings with
@@ -730,7 +817,26 @@ checks it.
    * - Update with ``ring_shift_i`` high
      - The shift is done and the update is ignored.
    * - Set of ``err_flag[k]`` while ``err_clear`` is 1
-     - The flag stays 0.
+     - The flag stays 0, and the report never reaches ``first``.
+   * - Reports of two waves that cross in time (wave e at tile 5, sampled at
+       e+13, and wave e+1 at tile 0, sampled at e+4)
+     - ``first`` takes wave e (bit 5), because its aligned edge e+17 comes
+       first, although tile 0's report was sampled earlier.
+   * - One wave with reports at several tiles
+     - ``first`` takes all of them at one edge.
+   * - ``err_clear`` falling while reports come in every wave
+     - ``first`` takes the first wave that the delay kept whole, so it reads
+       every tile that reports in every wave, whatever the phase of the
+       clear. The same holds when a ring reset ends the clear.
+   * - Write of a value other than 6'b000001 into ``err_mode``
+     - The sticky flags stay selected and ``sr[15:10]`` reads back 0.
+   * - Change of ``err_mode`` while a report is in the delay
+     - The delay and ``first`` are unchanged. The status register takes the
+       newly selected record from the second or third core edge after the
+       update, plus one edge.
+   * - Reports while ``ctrl_upd_i`` holds every tile's settings
+     - The delay and ``first`` run on, because their clock does not follow
+       the control bus's enables.
    * - Control update during core reset
      - Ignored. The control-bus register stays cleared until an update is
        accepted after the reset.
