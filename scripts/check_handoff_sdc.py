@@ -182,6 +182,7 @@ def main():
     parser.add_argument("--levels", nargs="+", default=["tile", "block"], choices=list(DESIGNS))
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
+    parser.add_argument("--constraints", default="constraints", help="folder of the flow's constraints")
     parser.add_argument("--out", required=True)
     parser.add_argument("--timeout", type=int, default=900, help="seconds for each session")
     args = parser.parse_args()
@@ -202,7 +203,7 @@ def main():
         inputs += [files["layout"], files["spef"]] + files["lefs"].split()
         inputs += [path.format(corner=corner) for path in files["libs"].split() for corner in args.corners]
         for mode in args.modes:
-            flow_sdc = os.path.join("constraints", f"{design}_{mode}.sdc")
+            flow_sdc = os.path.join(args.constraints, f"{design}_{mode}.sdc")
             inputs.append(flow_sdc)
             for corner in args.corners:
                 handoff = args.file or handoff_file(args.handoff, design, mode, corner)

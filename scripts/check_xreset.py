@@ -19,8 +19,10 @@ GATE_MODEL = "tb/cells/icg_model.sv"
 BENCH = {TILE: "tb/xcheck/xreset_tile_tb.sv", TOP: "tb/xcheck/xreset_top_tb.sv"}
 
 
-def rtl_files():
-    files = ["rtl/bfn_pkg.sv"] + sorted(set(glob.glob("rtl/bfn_*.sv")) - {"rtl/bfn_pkg.sv"}) + ["rtl/hoya_bfn.sv"]
+def rtl_files(root):
+    rtl = os.path.join(root, "rtl")
+    package = os.path.join(rtl, "bfn_pkg.sv")
+    files = [package] + sorted(set(glob.glob(os.path.join(rtl, "bfn_*.sv"))) - {package}) + [os.path.join(rtl, "hoya_bfn.sv")]
     return files + [RAM_MODEL, GATE_MODEL]
 
 
@@ -48,10 +50,12 @@ def main():
     parser.add_argument("--tile", help="tile netlist (for the top's netlist)")
     parser.add_argument("--simulator", help="command with {top} and {files}")
     parser.add_argument("--work", default="build/checks/xreset")
+    parser.add_argument("--sources", default=".", help="folder that holds rtl/ and tb/xcheck/")
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
     source = "netlist" if args.netlist else "rtl"
-    inputs = [args.netlist] + ([args.tile] if args.level == TOP else []) if args.netlist else ["rtl/"]
+    inputs = [args.netlist] + ([args.tile] if args.level == TOP else []) if args.netlist else [
+        os.path.join(args.sources, "rtl/")]
     netlist.run_header(f"four-state reset of {args.level} ({source})", inputs)
     if not args.simulator:
         netlist.fail("no simulator command given")
@@ -61,10 +65,11 @@ def main():
     work = os.path.abspath(os.path.join(args.work, f"{args.level}_{source}"))
     os.makedirs(work, exist_ok=True)
     try:
-        files = netlist_files(args, work) if args.netlist else rtl_files()
+        files = netlist_files(args, work) if args.netlist else rtl_files(args.sources)
     except netlist.NetlistError as error:
         netlist.fail(str(error))
-    files.append(BENCH[args.level])
+    bench = os.path.join(args.sources, BENCH[args.level])
+    files.append(bench)
     for path in files:
         if not os.path.isfile(path):
             netlist.fail(f"no file {path}")
