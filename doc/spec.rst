@@ -137,6 +137,15 @@ both modes. Cells and nets get 5% OCV and the SRAM 10%, because its timing
 view is typical only. Every figure that rests on that view is an estimate.
 ``core_clk`` is the first clock created in every SDC.
 
+The two clocks meet only in the ring. Each configuration bit crosses into
+``core_clk`` through its own two-flop synchronizer in ``bfn_config_ring``,
+and each bit of the error status crosses back into ``ring_clk`` the same
+way. Both mode SDCs bound the wire into each synchronizer's first stage to
+one core period and cut its hold. Release 1.3 adds the ``err_mode`` bit's
+synchronizer ``u_err_first_sync`` to that list, and the status that crosses
+into the ring comes from the status register in ``bfn_err_flags``. In
+release 1.2 it came from the sticky flags directly.
+
 
 Pipeline
 ========
@@ -163,6 +172,14 @@ valid bit beside its 4 data bits, and an invalid word is a bubble.
      - top east register (``bfn_edge_out``), which drives ``east_data_o``
    * - e+18
      - the receiver east of the block
+
+Tile k reports a schedule error of wave e on ``err_o`` from e+2k+2, and the
+top samples it at e+2k+3 into the sticky flags and into the first stage of
+an alignment delay of 2(7-k) cycles. Every report of wave e therefore stands
+in one aligned vector from e+16, the first-error capture takes it at e+17
+and the status register that the ring reads at e+18. Release 1.2 has neither
+the delay, the capture nor the status register, and its ring reads the
+flags one cycle earlier.
 
 A word that is not parked or staged therefore crosses the block in 18 cycles,
 against the limit of 19. The tile does not register its control. The
@@ -345,6 +362,17 @@ synchronized reset is ORed into the enable of every gate behind which a
 register resets, because a synchronous reset reaches a register only when its
 clock runs. At least 95% of the flops sit behind a gate.
 
+Release 1.3 adds three gates in ``bfn_err_flags``. The alignment delay's
+gate opens while any delay bit or any report of tiles 0 to 6 is 1, or on
+reset, since a delay of zeros holds its value. The capture and its 4-bit
+hold-off counter share a gate that opens on a capture, on a clear, on reset
+and while the hold-off counts. The status register's gate opens when its
+next value differs from the present one, or on reset. The three gates take
+their clock from an ungated leaf net of the top's register tree in the
+south-west corner, never from below a gate of ``bfn_ctrl_bus``, whose
+enables close while the sequencer holds settings. The ring's ``err_mode``
+bit loads with the other settings, behind the settings gate.
+
 
 Resets
 ======
@@ -402,6 +430,13 @@ complemented once for every flop on the chain, so the scan shift simulation
 predicts each chain's output from the parity of its length. The RTL ties the
 scan outputs low, and the chains are stitched by location after the first
 global placement.
+
+Release 1.3 adds 78 core flops and one ring flop. The core flops enter block
+chain 4 between its first two sticky flags, in a nearest-neighbour order,
+with each synchronizer's first stage directly ahead of its second, so chain
+4 holds 1,943 flops. The ring's ``err_mode`` flop enters chain 32 ahead of
+the nearest settings flop, for 61 flops. Release 1.2's chains 4 and 32 hold
+1,865 and 60.
 
 
 RTL style
@@ -543,7 +578,13 @@ The routed block is 490.752 x 183.330 um, with tiles of 55.404 x 135.270 um
 at a pitch of 57.456 um (channels of 2.052 um) and edge columns of 16.416 um. The top has no core margin. The south band holds the control-bus
 registers of tile k under tile k, and the ring sits in the south-west corner.
 Control pins for tile k enter under tile k beside the tile's own pins, on
-every second M5 track. ``stg_ctrl_i`` crosses the block over each tile on M7
+every second M5 track. The first-error capture of release 1.3 stands in
+free sites beside the sticky flags in the south-west corner, and its ring
+bit and synchronizer inside the ring's fence. Every tile's ``err_o`` wire
+already ends there, at the flags, so each delay line starts at the far end
+of its tile's wire and adds no long wire. Distributing each line along the
+south band from its tile, as first planned, would have put 56 flops on one
+gated clock net about 440 um long. ``stg_ctrl_i`` crosses the block over each tile on M7
 from the south band to the north band. The block's clock pin is at the
 south-centre.
 
@@ -802,6 +843,13 @@ The testbench is the top's, ``hoya_bfn_tb``, and each run is selected with
        transfer at r+2 and r+3
    * - ``random``
      - random schedules from a random start state
+   * - ``first_error``
+     - the first-error capture of release 1.3: one error at each tile, two
+       waves whose reports cross in time, one wave erring at two tiles, a
+       cascade, ``err_clear`` falling in each of 16 phases and a ring reset
+       ending it, writes of ``err_mode``, reads at every ring phase around a
+       capture, reports with settings held, and each reset in the middle of
+       a report's delay
 
 Case replays from tests/cases hold the project's own directed inputs. The
 reference model in model/ predicts every east word, error flag and ring read.
