@@ -95,9 +95,7 @@ foreach inst [$block getInsts] {
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     dict set net_marks [$net getName] [$net isDoNotTouch]
-    if {![dict exists $eco_net_set [$net getName]]} {
-        $net setDoNotTouch 1
-    }
+    $net setDoNotTouch [expr {![dict exists $eco_net_set [$net getName]]}]
 }
 puts "eco repair: $held frozen cells held, [dict size $eco_net_set] nets free"
 set frozen_places {}
@@ -115,6 +113,44 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -setup -setup_margin $eco_route_setup_margin
 unset_dont_use $eco_hold_cells
 repair_timing -hold -hold_margin $eco_route_hold_margin -setup_margin $eco_route_setup_margin
+
+# Pad each ECO end that hold repair left under its margin at FF with delay
+# cells at the end's pin, the smallest that covers the shortfall, as long as
+# the end keeps its setup margin at SS
+set padded 0
+for {set round 1} {$round <= 3} {incr round} {
+    set short {}
+    foreach pin [get_pins [eco_endpoints]] {
+        set paths [find_timing_paths -path_delay min -scenes FF -to $pin]
+        if {![llength $paths]} continue
+        set slack [expr {[[lindex $paths 0] slack] * 1e12}]
+        if {$slack < $eco_route_hold_margin} {
+            set setup_paths [find_timing_paths -path_delay max -scenes SS -to $pin]
+            set room [expr {[llength $setup_paths] ? [[lindex $setup_paths 0] slack] * 1e12 : inf}]
+            lappend short [list [get_full_name $pin] $slack $room]
+        }
+    }
+    if {![llength $short]} break
+    foreach entry $short {
+        lassign $entry pin slack room
+        set need [expr {$eco_route_hold_margin - $slack}]
+        set cell [lindex $eco_pad_cells end 0]
+        foreach {candidate delay} [concat {*}$eco_pad_cells] {
+            if {$delay >= $need} {
+                set cell $candidate
+                break
+            }
+        }
+        if {$room < $need + $eco_route_setup_margin} {
+            puts [format "eco repair: %s keeps %.1f ps of hold, but only %.1f ps of setup" $pin $slack $room]
+            continue
+        }
+        insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -buffer_name eco_pad -net_name eco_pad
+        incr padded
+        puts [format "eco repair: %s as delay cell at %s, %.1f ps of hold at FF" $cell $pin $slack]
+    }
+}
+puts "eco repair: $padded delay cells added at ends that hold repair left"
 set_dont_use $eco_hold_cells
 set_case_analysis 0 [get_ports scan_en]
 set added {}

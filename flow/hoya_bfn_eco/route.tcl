@@ -146,6 +146,21 @@ foreach inst $created {
     }
 }
 
+proc centre_of {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+proc middle_of {insts} {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $insts {
+        lassign [centre_of $inst] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]
+}
+
 # Place the new cells in free sites near their units
 set place_start [clock seconds]
 detailed_placement
@@ -158,6 +173,56 @@ foreach cell $eco_cells inst $created {
 }
 puts [format "eco route: new cells placed in %d s, farthest %.1f um from its unit" \
           [expr {[clock seconds] - $place_start}] $farthest]
+
+# Split a new gate with more registers than the fanout into copies, each
+# over the registers nearest it in x, so that its clock comes out near the
+# tree's leaves and the scan hops into its registers keep their hold
+set clones {}
+foreach inst $created {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    set sinks [lmap iterm [$gated getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set copies [expr {int(ceil([llength $sinks] / double($clock_gate_fanout)))}]
+    if {$copies < 2} continue
+    set sinks [lsort -integer -index 1 [lmap iterm $sinks {list $iterm [lindex [centre_of [$iterm getInst]] 0]}]]
+    set share [expr {int(ceil([llength $sinks] / double($copies)))}]
+    for {set copy 1} {$copy < $copies} {incr copy} {
+        set name "[$inst getName]_copy$copy"
+        set clone [odb::dbInst_create $block [$inst getMaster] $name]
+        foreach pin {CLK ENA SE} {
+            set net [[$inst findITerm $pin] getNet]
+            set held [$net isDoNotTouch]
+            $net setDoNotTouch 0
+            [$clone findITerm $pin] connect $net
+            $net setDoNotTouch $held
+        }
+        set net [odb::dbNet_create $block "eco_gated_[$inst getName]_$copy"]
+        [$clone findITerm GCLK] connect $net
+        lappend new_nets [$net getName]
+        set moved [lrange $sinks [expr {$copy * $share}] [expr {($copy + 1) * $share - 1}]]
+        foreach entry $moved {
+            set iterm [lindex $entry 0]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        lassign [middle_of [lmap entry $moved {[lindex $entry 0] getInst}]] x y
+        $clone setLocation $x $y
+        $clone setPlacementStatus PLACED
+        lappend clones $clone
+    }
+    puts "eco route: [$inst getName] split into $copies gates of up to $share registers"
+}
+if {[llength $clones]} {
+    detailed_placement
+    set created [concat $created $clones]
+}
+foreach inst $created {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set loads [expr {[llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1}]
+    set size [expr {$loads <= 8 ? 2 : ($loads <= 24 ? 3 : 5)}]
+    $inst swapMaster [$db findMaster ICGx${size}_ASAP7_75t_L]
+    puts "eco route: [$inst getName] drives $loads clock pins as ICGx$size"
+}
 dict for {name status} $frozen_status {
     set inst [$block findInst $name]
     if {$inst ne "NULL"} {
@@ -166,13 +231,11 @@ dict for {name status} $frozen_status {
 }
 check_placement -verbose
 
-# Stitch the new flops into the chain ahead of an existing register
-# The new flops enter in a nearest-neighbour order from that register's scan
-# source, each synchronizer's first stage directly ahead of its second.
-proc centre_of {inst} {
-    set box [$inst getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
+# Stitch the new flops into chains ahead of existing registers
+# The scan check holds every core chain within 1% of an even split, so the
+# core flops are cut into groups, each taking the chain whose register lies
+# nearest the group. Within a group the flops enter in a nearest-neighbour
+# order, each synchronizer's first stage directly ahead of its second.
 proc source_place {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -183,37 +246,8 @@ proc source_place {net} {
     set box [$bterm getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
-proc stitch_ahead {flops pattern} {
+proc neighbour_order {flops x y} {
     set block [ord::get_db_block]
-    set sum_x 0
-    set sum_y 0
-    foreach inst $flops {
-        lassign [centre_of $inst] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-    }
-    set middle_x [expr {$sum_x / [llength $flops]}]
-    set middle_y [expr {$sum_y / [llength $flops]}]
-
-    # Prefer a register that starts its chain, then the nearest
-    set entry ""
-    set best ""
-    foreach inst [$block getInsts] {
-        if {![string match $pattern [$inst getName]] || [lsearch -exact $flops $inst] >= 0} continue
-        set from_port [llength [[[$inst findITerm SI] getNet] getBTerms]]
-        lassign [centre_of $inst] x y
-        set rank [list [expr {$from_port ? 0 : 1}] [expr {abs($x - $middle_x) + abs($y - $middle_y)}]]
-        if {$best eq "" || [lindex $rank 0] < [lindex $best 0]
-            || ([lindex $rank 0] == [lindex $best 0] && [lindex $rank 1] < [lindex $best 1])} {
-            set best $rank
-            set entry $inst
-        }
-    }
-    if {$entry eq ""} {
-        error "eco route: no register matches $pattern"
-    }
-    set source [[$entry findITerm SI] getNet]
-    lassign [source_place $source] x y
     set left $flops
     set order {}
     while {[llength $left]} {
@@ -234,15 +268,19 @@ proc stitch_ahead {flops pattern} {
         }
         if {[string match *meta_q* [$pick getName]]} {
             set second [$block findInst [string map {meta_q sync_q} [$pick getName]]]
-            set order [concat $order [list $pick $second]]
+            lappend order [list $pick $second]
             set left [lsearch -all -inline -not -exact [lsearch -all -inline -not -exact $left $pick] $second]
             lassign [centre_of $second] x y
         } else {
-            lappend order $pick
+            lappend order [list $pick]
             set left [lsearch -all -inline -not -exact $left $pick]
             lassign [centre_of $pick] x y
         }
     }
+    return $order
+}
+proc stitch_ahead {order entry} {
+    set source [[$entry findITerm SI] getNet]
     set held [$source isDoNotTouch]
     $source setDoNotTouch 0
     [$entry findITerm SI] disconnect
@@ -256,9 +294,90 @@ proc stitch_ahead {flops pattern} {
     puts "eco route: [llength $order] flops stitched ahead of [$entry getName]"
     return [list [$entry getName] [lmap inst $order {$inst getName}]]
 }
+
+# Registers of the frozen chains, by chain, from the frozen chain list
+set chain_of {}
+set file [open $frozen_build/scan_chains.txt]
+foreach line [split [read $file] \n] {
+    if {[regexp {^(\d+) \d+ (\S+)$} $line -> chain name]} {
+        dict set chain_of [string map {\\ {}} $name] $chain
+    }
+}
+close $file
+
+# Cut the core flops into groups along one nearest-neighbour tour
 set core_flops [lmap inst $new_flops {expr {[string match u_config_ring.err_first_q* [$inst getName]] ? [continue] : $inst}}]
 set ring_flops [lmap inst $new_flops {expr {[string match u_config_ring.err_first_q* [$inst getName]] ? $inst : [continue]}}]
-set stitched [list [stitch_ahead $core_flops $core_chain_entry] [stitch_ahead $ring_flops $ring_chain_entry]]
+set block_box [$block getDieArea]
+set tour [neighbour_order $core_flops [$block_box xMin] [$block_box yMin]]
+set size [expr {int(ceil([llength $core_flops] / double($core_chain_groups)))}]
+set groups {}
+set group {}
+foreach pair $tour {
+    if {[llength $group] + [llength $pair] > $size && [llength $group]} {
+        lappend groups $group
+        set group {}
+    }
+    set group [concat $group $pair]
+}
+lappend groups $group
+
+# Give each group the nearest register of a core chain that no other group
+# takes, never a synchronizer's second stage
+set candidates {}
+dict for {name chain} $chain_of {
+    if {$chain >= 32 || [string match *sync_q* $name]} continue
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst $name]
+    }
+    if {$inst ne "NULL"} {
+        lappend candidates [list $inst $chain]
+    }
+}
+set used {}
+set stitched {}
+foreach group $groups {
+    lassign [middle_of $group] x y
+    set entry ""
+    set best inf
+    foreach candidate $candidates {
+        lassign $candidate inst chain
+        if {$chain in $used} continue
+        lassign [centre_of $inst] cx cy
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$distance < $best} {
+            set best $distance
+            set entry $inst
+            set entry_chain $chain
+        }
+    }
+    if {$entry eq ""} {
+        error "eco route: no free core chain for [llength $group] flops"
+    }
+    lappend used $entry_chain
+    lassign [centre_of $entry] x y
+    set order [concat {*}[neighbour_order $group {*}[source_place [[$entry findITerm SI] getNet]]]]
+    lappend stitched [stitch_ahead $order $entry]
+}
+
+# The ring flop goes ahead of the nearest register of the ring's settings
+lassign [middle_of $ring_flops] x y
+set entry ""
+set best inf
+foreach inst [$block getInsts] {
+    if {![string match $ring_chain_entry [$inst getName]] || [lsearch -exact $ring_flops $inst] >= 0} continue
+    lassign [centre_of $inst] cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$distance < $best} {
+        set best $distance
+        set entry $inst
+    }
+}
+if {$entry eq ""} {
+    error "eco route: no register matches $ring_chain_entry"
+}
+lappend stitched [stitch_ahead $ring_flops $entry]
 
 # Write the chain list of the ECO from the frozen one
 set file [open $frozen_build/scan_chains.txt]

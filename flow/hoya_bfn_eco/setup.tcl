@@ -12,9 +12,14 @@ set plan $build/eco_plan.tcl
 # netlist may have sized them for a wide fanout.
 set copy_drive_limit {INV 3 BUF 4}
 
-# The new flops join the core chain that starts at the sticky flags and the
-# ring chain beside the ring's settings, ahead of these registers.
-set core_chain_entry {u_err_flags.flag_q*}
+# A new clock gate drives at most this many registers, so that its clock
+# reaches them near the tree's leaves; a larger one is split into copies.
+set clock_gate_fanout 16
+
+# The new core flops join this many core chains, each under 20 flops, so
+# that every chain stays within the scan check's 1% of an even split. The
+# ring flop joins chain 32 ahead of a register of the ring's settings.
+set core_chain_groups 5
 set ring_chain_entry {u_config_ring.settings_q*}
 
 # repair of the ECO's own nets
@@ -24,3 +29,7 @@ set ring_chain_entry {u_config_ring.settings_q*}
 set eco_route_setup_margin 30
 set eco_route_hold_margin 14
 set eco_hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# Delay cells for the ends that hold repair leaves, with their delay in ps
+# at FF, smallest first
+set eco_pad_cells {{HB1xp67_ASAP7_75t_R 15} {HB2xp67_ASAP7_75t_R 26} {HB3xp67_ASAP7_75t_R 36} {HB4xp67_ASAP7_75t_R 46}}
