@@ -135,16 +135,43 @@ foreach inst $created {
 if {$scan_enable eq ""} {
     error "eco route: no new clock gate gives the scan enable"
 }
-set new_flops {}
+# A buffer of their own drives them, so that the frozen scan enable net
+# gains one load, and a net of 95 scan enables keeps its slew
+set buffer [odb::dbInst_create $block [$db findMaster $scan_enable_buffer] eco_scan_enable_buffer]
+set buffered [odb::dbNet_create $block eco_scan_enable]
+set held [$scan_enable isDoNotTouch]
+$scan_enable setDoNotTouch 0
 foreach inst $created {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
-        set held [$scan_enable isDoNotTouch]
-        $scan_enable setDoNotTouch 0
-        [$inst findITerm SE] connect $scan_enable
-        $scan_enable setDoNotTouch $held
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        [$inst findITerm SE] disconnect
+    }
+}
+[$buffer findITerm A] connect $scan_enable
+$scan_enable setDoNotTouch $held
+[$buffer findITerm Y] connect $buffered
+lappend new_nets eco_scan_enable
+set new_flops {}
+set enabled {}
+foreach inst $created {
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master] || [string match ICG* $master]} {
+        [$inst findITerm SE] connect $buffered
+        lappend enabled $inst
+    }
+    if {[string match SDF* $master]} {
         lappend new_flops $inst
     }
 }
+set sum_x 0
+set sum_y 0
+foreach inst $enabled {
+    lassign [$inst getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+}
+$buffer setLocation [expr {$sum_x / [llength $enabled]}] [expr {$sum_y / [llength $enabled]}]
+$buffer setPlacementStatus PLACED
+lappend created $buffer
 
 proc centre_of {inst} {
     set box [$inst getBBox]
@@ -165,7 +192,7 @@ proc middle_of {insts} {
 set place_start [clock seconds]
 detailed_placement
 set farthest 0.0
-foreach cell $eco_cells inst $created {
+foreach cell $eco_cells inst [lrange $created 0 [llength $eco_cells]-1] {
     lassign $cell name master x y
     lassign [$inst getLocation] left bottom
     set distance [expr {abs($left / double($dbu) - $x) + abs($bottom / double($dbu) - $y)}]

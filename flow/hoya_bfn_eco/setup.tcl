@@ -12,6 +12,9 @@ set plan $build/eco_plan.tcl
 # netlist may have sized them for a wide fanout.
 set copy_drive_limit {INV 3 BUF 4}
 
+# buffer of the new flops' and gates' scan enables
+set scan_enable_buffer BUFx6f_ASAP7_75t_R
+
 # A new clock gate drives at most this many registers, so that its clock
 # reaches them near the tree's leaves; a larger one is split into copies.
 set clock_gate_fanout 16
