@@ -375,3 +375,79 @@ by the sign-off runs. Measured figures are recorded in runs/ and the README.
      - SRAM read data into the tiles +143.6 ps of hold at FF on the flow's
        timing (``make hold-room``); tile outputs to the SRAMs need 3 delay
        cells against 1,985. Run records 018 to 020.
+   * - 32
+     - Review of the first-error capture (release 1.3): release 1.2 ignores
+       ``sr[15:10]`` on update, and its own ring run writes ones there and
+       expects 0 back. A single new bit at ``sr[10]`` would turn the capture
+       on, read back 0x054B for 0x014B, and put the capture in place of the
+       sticky flags until the next write.
+     - blocks sign-off
+     - ``sr[15:10]`` becomes ``err_mode``: only 6'b000001 selects the
+       capture, and every other value selects the sticky flags and reads
+       back 0.
+     - Release 1.2's ``ring`` run, unchanged, passes on the patched RTL and
+       on the ECO's netlists; ``first_error`` writes ones into
+       ``sr[15:10]`` during an error run and reads the flags and 0 back.
+       Run record 023.
+   * - 33
+     - Both mode SDCs name each synchronizer's first stage for its one-period
+       maximum delay and cut hold, and set no clock groups. With the
+       constraints frozen, the path from the new ring flop (5 ns) into the
+       new first stage (888.8 ps) is timed as synchronous and fails setup at
+       SS, and a hand-off SDC copied from release 1.2 passes the error on.
+     - blocks sign-off
+     - The patch of both SDCs in ``eco/`` adds ``u_err_first_sync``'s first
+       stage. The ECO's sign-off configuration and release 1.3's hand-off
+       constraints use the patched copies, the status register stands in
+       ``u_err_flags`` under the existing crossing entry, and the new
+       crossing is listed.
+     - ECO sign-off ``slack``, ``sdc``, ``exceptions`` and ``crossings``;
+       ``make eco-check-handoff-sdc``. Run record 023.
+   * - 34
+     - Clearing the delay by when each report was made lets a clear fall in
+       the middle of a wave: with errors at tiles 0 and 3 in every wave, the
+       wave in flight keeps tile 3's report and loses tile 0's, so the
+       capture names tile 3, the consequence. A ring reset alone, which ends
+       ``err_clear``, does the same.
+     - misses a target
+     - The capture stays clear for 14 core cycles after ``err_clear`` falls
+       or a core reset ends, so it takes only a wave whose every report was
+       sampled after the clear.
+     - ``first_error``: ``err_clear`` falling in each of 16 consecutive core
+       phases, and once ended by a ring reset, reads tiles 0 and 3 every
+       time; with a hold-off of 13 the run fails (58 mismatches). The
+       model's tests check the same edges.
+   * - 35
+     - The eight status bits cross to ``ring_clk`` independently. When a
+       capture sets two bits at one core edge, an update between their
+       arrivals gives a partial vector (0x04 for 0x24).
+     - misses a target
+     - The interface document and the integration notes state that two
+       successive reads that agree give the capture; a read is at least 33
+       ring cycles long, so a partial value never repeats.
+     - ``first_error`` reads a capture of tiles 2 and 5 at the third ring
+       edge, where its checker opens exactly bits 2 and 5, accepts the four
+       mixes and refuses the other 252, then reads until two reads agree on
+       0x24.
+   * - 36
+     - A new clock gate fed from below a gate of ``u_ctrl_bus`` stops the
+       delay whenever the sequencer holds settings, and a report is lost.
+       Load that the new cells add to existing nets moves release 1.2's thin
+       margins.
+     - risk
+     - The new gates take their clock from an ungated leaf of the register
+       tree, through a copy of that leaf's buffer of their own, and their
+       scan enables from a buffer of their own, so each frozen net gains one
+       load. The repair acts on the ECO's nets alone, and every class of
+       flat timing is compared with release 1.2's.
+     - ``first_error``: an insertion error with ``ctrl_upd_i`` low for
+       every tile through the whole delay is captured. Sign-off hold and
+       flat timing by class against release 1.2 in run records 022 and 023.
+   * - 37
+     - One sign-off DRC run checks about a fifth of the top's 10 um windows,
+       so most windows that the ECO touches go unchecked.
+     - risk
+     - Seeded draws run until every window with a new cell or a rerouted
+       net has been checked.
+     - ``scripts/eco_windows.py`` lists the ECO's windows; run record 023
+       gives the draws that checked them.

@@ -803,6 +803,49 @@ inverters) are LVT, so that clock insertion and hold do not move with the
 datapath's Vt choice.
 
 
+Release 1.3 ECO
+===============
+
+Release 1.3 adds the first-error capture to release 1.2's routed top as a
+functional ECO, so that the signed-off layout keeps every cell, wire and
+clock it had. Release 1.2's RTL, bench, model, constraints and flow stay as
+they are, and ``make`` rebuilds its tile and top byte for byte
+(``make frozen-digests`` holds both to release 1.2's SHA-256). The change
+itself stands in ``eco/`` as patches of the RTL, the model, the bench, the
+reset bench and both mode SDCs, which ``make eco-sources`` applies to copies
+in ``build/eco/src``.
+
+``make eco-layout`` then builds the ECO in four stages, each saved in
+``build/hoya_bfn_eco``:
+
+#. ``plan``: the patched top is synthesized as the frozen one was, and
+   ``scripts/eco_plan.py`` finds the inputs of registers, gates, blocks
+   and ports whose function changed, by the value of every net over 256
+   random patterns. It copies their cones from the patched netlist, taking
+   an existing net of the routed top wherever one carries the same value
+   nearby, and lists the frozen cells that lose every load.
+#. ``route``: the fill is taken out, every frozen cell is locked, and the
+   new cells are placed in free sites beside their units. A new clock gate
+   with more than 16 registers is split into copies, the new flops are
+   stitched into five core chains and chain 32, and the new and changed
+   nets are routed incrementally.
+#. ``repair``: every frozen cell and net is marked dont_touch, and setup,
+   hold and electrical repair act on the ECO's nets alone, with 30 ps of
+   setup and 14 ps of hold in hand. Frozen cells that the repair shifted
+   go back to their places before the new cells are placed around them.
+#. ``final``: each fill cell of the frozen top that no new cell covers goes
+   back, the gaps are filled, and the stage stops on an unplaced cell, an
+   open supply pin, a net without wires or a routing marker before it
+   writes the DEF, the netlist and the GDS.
+
+Its sign-off configuration, ``signoff/hoya_bfn_eco.toml``, includes the
+top's locked limits, times the patched constraints, and holds placement,
+pins, pin order, outline, ports and the clock tree to the frozen top, with
+the new clock sinks and the removed cell listed as exceptions. Its goals
+bound the cells added and nets rerouted at twice the estimate and allow no
+frozen cell to move or change size.
+
+
 Verification
 ============
 

@@ -112,10 +112,10 @@ reason = "ring reset input, synchronized into ring_clk by two flops"
 [frozen]
 start = "$build/hoya_bfn/final/hoya_bfn.def"
 keep = ["placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
-except = ["_44524_", "u_err_flags.line_q*", "u_err_flags.capture_q*", "u_err_flags.status_q*",
+except = ["_44524_", "eco_clock_*", "u_err_flags.line_q*", "u_err_flags.capture_q*", "u_err_flags.status_q*",
           "u_err_flags.u_line_gate.*", "u_err_flags.u_capture_gate.*", "u_err_flags.u_status_gate.*",
           "u_config_ring.err_first_q*", "u_config_ring.u_err_first_sync.*"]
-reason = "the capture's registers and clock gates are new clock sinks, and the inverter that fed the sticky flags to the synchronizers is left without load"
+reason = "the capture's registers and clock gates are new clock sinks on a new leaf buffer of the register tree, and the inverter that fed the sticky flags to the synchronizers is left without load"
 
 # The ECO's own targets: about 300 cells and 350 nets were estimated, and no
 # frozen cell may move or change its size.

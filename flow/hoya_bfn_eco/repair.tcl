@@ -145,7 +145,7 @@ for {set round 1} {$round <= 3} {incr round} {
             puts [format "eco repair: %s keeps %.1f ps of hold, but only %.1f ps of setup" $pin $slack $room]
             continue
         }
-        insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -buffer_name eco_pad -net_name eco_pad
+        insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -buffer_name eco_pad -net_name eco_pad_net
         incr padded
         puts [format "eco repair: %s as delay cell at %s, %.1f ps of hold at FF" $cell $pin $slack]
     }

@@ -124,6 +124,99 @@ foreach inst $created {
     puts "eco route: [$inst getName] drives $loads clock pins as ICGx$size"
 }
 
+proc centre_of {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+proc middle_of {insts} {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $insts {
+        lassign [centre_of $inst] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]
+}
+
+# Give the new clock sinks a leaf of their own
+# The plan hangs them on an existing leaf of the register tree, whose buffer
+# then drives eight more clock pins, comes 3 ps later, and takes that from
+# the hold of the frozen registers on it. A copy of the leaf's buffer on the
+# leaf's parent net drives them instead, behind delay buffers. The port
+# budgets count from the register nearest the mean of all registers, and
+# new registers near or ahead of that mean pull it earlier and take hold
+# from the ports (run record 022), so the new registers are clocked late.
+set leaf_nets {}
+foreach inst $created {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+    set net [$clock getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            dict lappend leaf_nets [$net getName] $clock
+        }
+    }
+}
+set count 0
+dict for {net_name clocks} $leaf_nets {
+    set net [$block findNet $net_name]
+    set leaf_driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set leaf_driver [$iterm getInst]
+        }
+    }
+    set parent [[$leaf_driver findITerm A] getNet]
+    for {set level 1} {$level < $clock_levels_up} {incr level} {
+        set upper ""
+        foreach iterm [$parent getITerms] {
+            if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                set upper [[[$iterm getInst] findITerm A] getNet]
+            }
+        }
+        if {$upper eq "" || $upper eq "NULL"} break
+        set parent $upper
+    }
+    set buffer [odb::dbInst_create $block [$leaf_driver getMaster] eco_clock_leaf_$count]
+    set leaf [odb::dbNet_create $block eco_clock_$count]
+    set held [list [$parent isDoNotTouch] [$net isDoNotTouch]]
+    foreach frozen_net [list $parent $net] {
+        $frozen_net setDoNotTouch 0
+    }
+    set feed $parent
+    set delays {}
+    foreach cell $clock_delay_cells {
+        set delay [odb::dbInst_create $block [$db findMaster $cell] eco_clock_delay_${count}_[llength $delays]]
+        set delayed [odb::dbNet_create $block eco_clock_delayed_${count}_[llength $delays]]
+        [$delay findITerm A] connect $feed
+        [$delay findITerm Y] connect $delayed
+        $delayed setSigType CLOCK
+        lappend new_nets [$delayed getName]
+        lappend delays $delay
+        set feed $delayed
+    }
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $leaf
+    foreach clock $clocks {
+        $clock disconnect
+        $clock connect $leaf
+    }
+    foreach frozen_net [list $parent $net] mark $held {
+        $frozen_net setDoNotTouch $mark
+    }
+    $leaf setSigType CLOCK
+    lassign [middle_of [lmap clock $clocks {$clock getInst}]] x y
+    foreach inst [concat $delays [list $buffer]] {
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        lappend created $inst
+    }
+    lappend new_nets [$leaf getName]
+    puts "eco route: [llength $clocks] clock pins from $net_name moved to a copy of [$leaf_driver getName] on [$parent getName]"
+    incr count
+}
+
 # Give the new flops the scan enable of the new gates
 set scan_enable ""
 foreach inst $created {
@@ -172,21 +265,6 @@ foreach inst $enabled {
 $buffer setLocation [expr {$sum_x / [llength $enabled]}] [expr {$sum_y / [llength $enabled]}]
 $buffer setPlacementStatus PLACED
 lappend created $buffer
-
-proc centre_of {inst} {
-    set box [$inst getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-proc middle_of {insts} {
-    set sum_x 0
-    set sum_y 0
-    foreach inst $insts {
-        lassign [centre_of $inst] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-    }
-    list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]
-}
 
 # Place the new cells in free sites near their units
 set place_start [clock seconds]

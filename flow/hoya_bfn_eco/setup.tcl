@@ -12,6 +12,11 @@ set plan $build/eco_plan.tcl
 # netlist may have sized them for a wide fanout.
 set copy_drive_limit {INV 3 BUF 4}
 
+# The new clock sinks' leaf buffer is fed this many tree levels above the
+# leaf that the plan chose, through these delay buffers.
+set clock_levels_up 1
+set clock_delay_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
+
 # buffer of the new flops' and gates' scan enables
 set scan_enable_buffer BUFx6f_ASAP7_75t_R
 
