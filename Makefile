@@ -855,3 +855,9 @@ eco-picture:
 	@mkdir -p doc/images
 	LEVEL_BUILD=$(ECO_BUILD) LAYOUT_DEF=$(ECO_TOP).def PICTURE=doc/images/hoya_bfn.png \
 	  PICTURE_WIDTH=1000 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/hoya_bfn/picture.tcl
+
+# Tables and drop maps of the power guide from the ECO's checks and its
+# whole sign-off run
+.PHONY: eco-power-tables
+eco-power-tables:
+	$(MAKE) --no-print-directory power-tables $(ECO_VARS) SIGNOFF_TOP_REPORT=build/signoff/hoya_bfn_eco/report.json

@@ -93,6 +93,28 @@ back.
    SS eco_ends 292 setup_ps 33.3 (u_err_flags.u_status_gate.u_icg/ENA) hold_ps 42.3 (u_config_ring.u_err_first_sync.sync_q$_DFF_P_/SI)
    FF eco_ends 292 setup_ps 429.4 (u_err_flags.u_status_gate.u_icg/ENA) hold_ps 16.4 (u_config_ring.u_err_first_sync.sync_q$_DFF_P_/SI)
 
+Hold cells of the ECO
+---------------------
+
+``make eco-hold-cells`` against ``make hold-cells`` on the frozen top, by
+source and load of each delay cell:
+
+===============================================  ===========  =====  ===============================
+Source to load                                   Release 1.2  ECO    Added
+===============================================  ===========  =====  ===============================
+top registers to top registers                   786          815    29 (HB1 19, HB3 7, HB4 3)
+top registers via logic to top registers         3            20     17 (HB1 9, HB2 4, HB3 4)
+tile outputs to top registers                    889          893    4 (HB1 2, HB3 1, HB4 1)
+tile outputs via logic to top registers          0            5      5 (HB1 3, HB2 1, HB3 1)
+top registers via logic to top logic             0            1      1 (HB1 1)
+every other class                                8,376        8,376  0
+all (area)                                       9,254        9,310  56 (757.5 to 761.4 um2)
+===============================================  ===========  =====  ===============================
+
+Most of them pad the scan hops from frozen registers and from tile 0's scan
+output into the new flops, which their clock reaches about 55 ps after the
+registers' mean at FF.
+
 Cells and nets
 --------------
 

@@ -296,3 +296,36 @@ file named in the first column.
      - +5.3 / +9.0
      - 0
      - 0 in 478 of 950 top windows (nine draws)
+   * - `021 <021-eco-netlist-update.rst>`_
+     - 2be7e8a
+     - ECO
+     - the place and route tool's netlist update on the frozen top, stopped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `022 <022-first-error-eco.rst>`_ (layout 4)
+     - f2fcda6
+     - ECO
+     - routed ECO, partial sign-off
+     - 41,327
+     - not counted
+     - +23.2
+     - 0
+     - +7.98
+     - 0
+     - 0 markers in the router's check
+   * - `022 <022-first-error-eco.rst>`_ (layout 7, released)
+     - 29ce32a
+     - ECO
+     - routed ECO, partial sign-off, own checks
+     - 41,345
+     - 5,641.2
+     - +22.9
+     - 0
+     - +8.968
+     - 0
+     - 0 markers in the router's check
