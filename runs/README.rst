@@ -323,7 +323,7 @@ file named in the first column.
      - ECO
      - routed ECO, partial sign-off, own checks
      - 41,345
-     - 5,641.2
+     - 5,643.3
      - +22.9
      - 0
      - +8.968

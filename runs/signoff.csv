@@ -45,3 +45,27 @@ hoya_bfn,synth_cells,21330
 hoya_bfn,throughput_gbps,1152.12
 hoya_bfn,timed_endpoints,64790
 hoya_bfn,wire_length_um,322083
+hoya_bfn_eco,bench_bits_per_cycle,1024
+hoya_bfn_eco,bench_cycles,870
+hoya_bfn_eco,bench_idle_end_ns,529
+hoya_bfn_eco,bench_idle_start_ns,263
+hoya_bfn_eco,bench_latency_cycles,18
+hoya_bfn_eco,bench_quarter_bits_per_cycle,256
+hoya_bfn_eco,bench_quarter_end_ns,568
+hoya_bfn_eco,bench_quarter_start_ns,301
+hoya_bfn_eco,bench_steady_end_ns,540
+hoya_bfn_eco,bench_steady_start_ns,184
+hoya_bfn_eco,cell_area_um2,5643.32
+hoya_bfn_eco,core_area_um2,88518.2
+hoya_bfn_eco,die_area_um2,89969.6
+hoya_bfn_eco,excepted_endpoints,84
+hoya_bfn_eco,exceptions,18
+hoya_bfn_eco,hold_slack_ns,0.008968
+hoya_bfn_eco,max_delays_ns,10.8888
+hoya_bfn_eco,period_ns,0.8888
+hoya_bfn_eco,power_mw,300.407
+hoya_bfn_eco,setup_slack_ns,0.022876
+hoya_bfn_eco,synth_cells,21575
+hoya_bfn_eco,throughput_gbps,1152.12
+hoya_bfn_eco,timed_endpoints,65118
+hoya_bfn_eco,wire_length_um,324777
