@@ -735,8 +735,13 @@ eco-check-xreset: eco-sources
 eco-check-floorplan-final:
 	$(PYTHON) scripts/check_floorplan.py hoya_bfn $(ECO_TOP).def --lef $(TILE_LEF) --chains 33
 
+# The extraction logs go into the checks folder that the sub-make names.
 eco-check-parasitics:
-	@mkdir -p $(ECO_CHECKS)/parasitics
+	$(MAKE) --no-print-directory eco-parasitics-run CHECKS=$(ECO_CHECKS)
+
+.PHONY: eco-parasitics-run
+eco-parasitics-run:
+	@mkdir -p $(CHECKS)/parasitics
 	$(call parasitics,bfn_tile,$(ECO_TILE_DEF),$(ECO_TILE_SPEF),)
 	$(call parasitics,hoya_bfn,$(ECO_TOP).def,$(ECO_TOP_SPEF),$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef $(TILE_LEF))
 
@@ -832,7 +837,7 @@ eco-check-handoff-sdc: eco-sources
 ECO_HANDOFF = $(BUILD)/handoff_eco
 .PHONY: eco-handoff
 eco-handoff: eco-block-views eco-check-parasitics eco-handoff-sdc
-	@mkdir -p $(ECO_HANDOFF)/bfn_tile $(ECO_HANDOFF)/hoya_bfn
+	@mkdir -p $(ECO_HANDOFF)/bfn_tile $(ECO_HANDOFF)/hoya_bfn $(CHECKS)/parasitics
 	$(call parasitics,bfn_tile,$(ECO_TILE_DEF),$(ECO_HANDOFF)/bfn_tile/bfn_tile.spef,)
 	$(call parasitics,hoya_bfn,$(ECO_TOP).def,$(ECO_HANDOFF)/hoya_bfn/hoya_bfn.spef,$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef $(TILE_LEF))
 	cp $(BUILD)/bfn_tile/final/bfn_tile.gds $(ECO_TILE_DEF) $(ECO_TILE_DEF:.def=.odb) $(ECO_TILE_NETLIST) \
