@@ -213,7 +213,11 @@ def read_signoff(path, level, layout):
     if report.get("not_run"):
         step(f"{level}: {path} is not a whole run")
         return None
-    recorded = [value for name, value in report.get("inputs", {}).items() if name.endswith(f"{level}/final/{level}.def")]
+    # An ECO's report also lists the frozen layout that it started from, so
+    # the layout's own path is taken where the report names it.
+    inputs = report.get("inputs", {})
+    recorded = [value for name, value in inputs.items() if os.path.normpath(name) == os.path.normpath(layout)]
+    recorded = recorded or [value for name, value in inputs.items() if name.endswith(f"{level}/final/{level}.def")]
     if not recorded or recorded[0][:12] != digest(layout)[:12]:
         step(f"{level}: {path} was run on another layout than {layout}")
         return None
