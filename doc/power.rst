@@ -15,8 +15,8 @@ block's supply and check it against the targets of the specification
 
 Every table is generated from the results of the project's own checks and
 sign-off runs on one layout, and its title names the run that made it. The
-tables of this release come from the clean ``make signoff`` run of run
-record 017, on the signed-off layouts. The
+tables of release 1.3 come from run record 023, on the ECO's top and the
+tile (``make eco-power-tables``). The
 runs are listed in `Runs`_. A figure that rests on the staging SRAM's view
 is marked as an estimate, because that view is a typical one only (see
 `Staging SRAMs`_).

@@ -2,6 +2,134 @@
 Hoya-BFN releases
 =================
 
+Release 1.3
+===========
+
+Release 1.3 adds a capture of the first wave that had a schedule error,
+read over the configuration ring, as a functional ECO on release 1.2's
+routed top. Release 1.2's RTL, bench, model, constraints and flow are
+unchanged, and ``make`` rebuilds its tile and top byte for byte. The change
+stands in ``eco/`` as patches of the RTL, the model, the bench, the reset
+bench and both mode SDCs, and a scripted ECO (``make eco-layout``) applies
+it to the rebuilt top. The clean ``make signoff`` run of run record 023 gave::
+
+    SIGNOFF PASS bfn_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+    SIGNOFF PASS hoya_bfn: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS hoya_bfn_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Six of its own-check targets could not start in the clean build, because
+the ECO's extraction wrote its log into a folder that only the frozen
+top's checks create. After the fix they ran in the same build folder on
+the same layouts and passed (run record 023).
+
+What changed
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - Why, and what it gives
+   * - ``sr[15:10]`` becomes ``err_mode``; 6'b000001 reads the first-error
+       capture in ``sr[23:16]``, every other value the sticky flags
+     - The flags say which tiles erred since the last clear, but not which
+       wave erred first; a fault at one tile causes errors in later tiles
+       and waves. A write of ones into the old reserved bits still reads
+       back 0 and keeps the flags (interface document, section Error flags
+       and first-error capture).
+   * - Each tile's report is delayed by 2(7-k) cycles, and the first
+       aligned wave after a 14-cycle hold-off is held
+     - The capture holds one whole wave, every report of which came after
+       the last clear, so a clear in the middle of a wave cannot make it
+       name a consequence (design review, row 34).
+   * - The ECO is planned from the two synthesized netlists by
+       random-pattern values and applied to the routed database
+     - 307 cells added, 1 removed, none moved or resized, 372 nets
+       rerouted, with a ``[frozen]`` table and goals in
+       ``signoff/hoya_bfn_eco.toml`` (run records 021 and 022). The place
+       and route tool's own netlist update would have rebuilt the scan
+       chains, the clock tree and the hold cells.
+   * - The new registers have a clock leaf of their own, behind two delay
+       buffers, and a scan enable buffer of their own
+     - Each frozen clock and scan enable net gains one load. New registers
+       at or ahead of the registers' mean pull the port budgets' reference
+       earlier; clocked late, they leave sign-off hold at release 1.2's
+       +8.968 ps (run record 022).
+   * - Both mode SDCs name the new synchronizer's first stage
+     - The ring's ``err_mode`` bit crosses into ``core_clk`` like the other
+       settings (design review, row 33).
+
+Figures against release 1.2
+---------------------------
+
+============================================  =================  ====================
+Figure                                        Release 1.2        Release 1.3 (ECO)
+============================================  =================  ====================
+Top own cells, placed                         41,039             41,345
+Top hold cells (area, um2)                    9,254 (757.5)      9,310 (761.4)
+Block flops, behind a clock gate              59,762, 99.93%     59,841, 99.93%
+Standard-cell power at full load (mW, TT)     235.06             235.10
+Idle and quarter-load ratios                  1.5%, 37.7%        1.5%, 37.7%
+Sign-off setup at SS, top (ps)                +21.9              +22.9
+Sign-off hold at FF, top (ps)                 +8.968             +8.968
+Flat setup from ports at SS (ps)              +14.9              +15.4
+Flat setup inside the top at SS (ps)          +129.9             +60.0
+Flat setup out of tiles at SS (ps)            +125.4             +38.7
+Flat hold at FF from ports (ps)               +7.1               +7.5
+Flat hold at FF inside tiles (ps)             +5.4               +5.4
+Flat hold at FF into tiles (ps)               +19.5              +19.5
+Flat hold at FF out of tiles (ps)             +10.2              +10.2
+Flat hold at FF to ports (ps)                 +21.7              +17.9
+Flat hold at FF inside the top (ps)           +10.1              +10.1
+Longest core scan chain (flops)               1,866              1,882
+Block drop at 1.25x full load, VDD / VSS      2.003% / 2.074%    2.003% / 2.074%
+============================================  =================  ====================
+
+Known limitations of release 1.3
+--------------------------------
+
+Release 1.2's limitations below still hold, with these changes and
+additions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Limitation
+     - Figure and reason
+   * - Sampled DRC windows of the ECO
+     - Every one of the 23 windows that hold a new cell or a rerouted net
+       was checked, by seven draws (six seeded and the release run's), with
+       no marker; the draws together checked 415 of the ECO top's 950
+       windows (run record 023). The windows away from the ECO keep release
+       1.2's coverage, since their layout did not change.
+   * - Delay lines beside the flags
+     - The plan walked each delay line along the south band from its tile.
+       The lines stand beside the sticky flags in the south-west corner,
+       where every tile's ``err_o`` wire already ends, so the tiles' reports
+       travel that wire before the delay, and the flops share four gated
+       clock nets of 14 registers.
+   * - Late clock of the new registers
+     - The new registers are clocked about 55 ps after the registers' mean
+       at FF on purpose, to keep the ports' hold. Their scan hops from the
+       frozen top carry 56 delay cells.
+   * - Lower setup on the capture's paths
+     - Flat setup inside the top at SS falls from +129.9 to +60.0 ps (the
+       core reset into the capture) and out of the tiles from +125.4 to
+       +38.7 ps (a tile's ``err_o`` into the delay's clock gate enable),
+       both above the +10 ps floor.
+   * - Partial reads of the capture
+     - The eight status bits cross into ``ring_clk`` independently, so a
+       read within two ring cycles of a change can show part of it. Read
+       until two successive reads agree. The bench shows the rule with a
+       checker that allows each bit its own edge, which the RTL simulation
+       never exercises.
+   * - Mutants in the new logic
+     - The sign-off draw of the ECO's configuration put two of its 58
+       mutants into the new logic (one caught, one proved equivalent); the
+       survivors are release 1.2's 101, 102 and 108.
+
 Release 1.2
 ===========
 

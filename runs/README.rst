@@ -329,3 +329,14 @@ file named in the first column.
      - +8.968
      - 0
      - 0 markers in the router's check
+   * - `023 <023-release-1-3.rst>`_
+     - 0556864
+     - all three
+     - clean ``make signoff`` with ``--release``, PASS on ``bfn_tile``, ``hoya_bfn`` and ``hoya_bfn_eco``; six own-check targets run again after 76c3b94
+     - 26,503 / 41,039 / 41,345
+     - 4,304.0 / 5,594.1 / 5,643.3
+     - +14.6 / +21.9 / +22.9
+     - 0
+     - +5.3 / +9.0 / +8.968
+     - 0
+     - 0 in 415 of 950 ECO top windows (seven draws), all 23 ECO windows
