@@ -125,6 +125,16 @@ additions.
        until two successive reads agree. The bench shows the rule with a
        checker that allows each bit its own edge, which the RTL simulation
        never exercises.
+   * - What the first_error run leaves out
+     - A ring reset ends a clear in one phase only, not in 16. The latency
+       of ``err_mode`` is checked from 1 to 0 at four ring edges and from
+       0 to 1 at two and four, not at three. No read falls one ring edge
+       after a change, and the branch in which the first two reads differ
+       never runs. The cascade is planned by the bench, not caused by the
+       first error, and ``ctrl_upd_i`` stays low for most of the run. The
+       bench's model of the capture and the reference model's follow one
+       reading of the interface document, so a misreading common to both
+       would not be seen. The reference model has no metastability.
    * - Mutants in the new logic
      - The sign-off draw of the ECO's configuration put two of its 58
        mutants into the new logic (one caught, one proved equivalent); the

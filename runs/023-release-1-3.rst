@@ -41,7 +41,11 @@ File (SHA-256, first 16)   Release 1.2       This run
 ``hoya_bfn.gds`` (ECO)                       ff15ddb2de8d517e
 =========================  ================  ================
 
-The ECO's DEF and GDS equal those of run record 022's two builds.
+The ECO's DEF and GDS equal those of run record 022's two builds. ``make
+frozen-digests`` stops the ECO on a frozen layout that differs from
+release 1.2's; on a copy of the frozen top's DEF with one byte changed it
+printed "hoya_bfn.def differs from release 1.2 (014e34dce8be against
+8ba3a2322137...)" and failed.
 
 Verdicts
 --------
