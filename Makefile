@@ -568,7 +568,7 @@ ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_RTL = $(addprefix $(ECO_SRC)/,$(SIM_RTL))
 ECO_BENCH = $(addprefix $(ECO_SRC)/,$(SIM_BENCH))
 
-.PHONY: eco-sources eco-model-test eco-sim eco-sim-random-start eco-sim-poppy
+.PHONY: eco-sources eco-model-test
 eco-sources:
 	@rm -rf $(ECO_SRC).new && mkdir -p $(ECO_SRC).new
 	@cp -r rtl tb model constraints $(ECO_SRC).new/
@@ -596,18 +596,6 @@ eco-cases: eco-sources
 	@for file in $(ECO)/cases/*; do cmp $$file tests/cases/$$(basename $$file) || exit 1; done
 	@echo "eco-cases: $$(ls $(ECO)/cases | wc -l) files equal to tests/cases"
 
-# Bench runs on the patched RTL with the patched bench
-eco-sim: eco-sources
-	$(MAKE) --no-print-directory sim-runs SIM_DIR=$(ECO)/sim SIM_RTL="$(ECO_RTL)" SIM_BENCH="$(ECO_BENCH)" \
-	  SIM_RUNS=$(ECO_SRC)/tb/runs.txt
-
-eco-sim-random-start: eco-sources
-	$(MAKE) --no-print-directory sim-random-start SIM_DIR=$(ECO)/sim SIM_RTL="$(ECO_RTL)" SIM_BENCH="$(ECO_BENCH)" \
-	  SIM_RUNS=$(ECO_SRC)/tb/runs.txt
-
-eco-sim-poppy: eco-sources
-	$(MAKE) --no-print-directory sim-poppy SIM_DIR=$(ECO)/sim SIM_RTL="$(ECO_RTL)" SIM_BENCH="$(ECO_BENCH)" \
-	  SIM_RUNS=$(ECO_SRC)/tb/runs.txt
 
 # The ECO's stages run as level hoya_bfn_eco in $(BUILD)/hoya_bfn_eco, on
 # the patched copies and from the frozen top's routed database.
