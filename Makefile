@@ -468,11 +468,9 @@ check-views:
 check-views-bad:
 	$(call expect_failure,views_setup_hold_swapped,$(TILE_VIEWS)/bfn_tile_SS.lib,ANALYSIS_TIMER="$(ANALYSIS_TIMER)" $(PYTHON) scripts/check_views.py $(VIEWS_ARGS) --tile-lib BAD --levels tile --corners SS --out $(CHECKS)/bad/views,setup ctrl_i\[383\].*optimistic by)
 
-# Rebuild every level to GDS, the frozen tile and top of release 1.2 and
-# the ECO on that top, then run the sign-off command on the tile, the
-# frozen top and the ECO's top, and every own check on the ECO's layout,
-# which is the one handed off. All of them run; the target fails if any
-# did. The sign-off runs record their figures in runs/signoff.csv.
+# Rebuild every level to GDS, then run the sign-off command on the tile and
+# the top and every own check. All of them run; the target fails if any did.
+# The sign-off runs record their figures in runs/signoff.csv.
 SIGNOFF_FLAGS ?= --record -j 4
 .PHONY: signoff
 signoff:
@@ -480,13 +478,10 @@ signoff:
 	$(MAKE) --no-print-directory final LEVEL=hoya_bfn THREADS=8
 	$(MAKE) --no-print-directory tile-feed
 	@status=0; \
-	$(MAKE) --no-print-directory frozen-digests || status=1; \
-	$(MAKE) --no-print-directory eco-layout THREADS=8 || status=1; \
 	signoff run signoff/bfn_tile.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/hoya_bfn.toml $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/hoya_bfn_eco.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory -k eco-checks eco-check-floorplan-final eco-check-power eco-check-ir eco-check-flat \
-	  eco-hold-cells eco-handoff eco-check-views eco-check-handoff-sdc || status=1; \
+	$(MAKE) --no-print-directory -k checks check-floorplan-final check-power check-ir check-flat block-views \
+	  check-views hold-cells handoff check-handoff-sdc || status=1; \
 	echo "signoff: own checks and sign-off runs done, status $$status"; \
 	exit $$status
 
@@ -497,7 +492,6 @@ release:
 	@status=0; \
 	signoff run signoff/bfn_tile.toml --release -j 4 || status=1; \
 	signoff run signoff/hoya_bfn.toml --release -j 4 || status=1; \
-	signoff run signoff/hoya_bfn_eco.toml --release -j 4 || status=1; \
 	exit $$status
 
 # Function groups of both levels
@@ -515,14 +509,7 @@ signoff-early: place
 ci: model-test cases signoff-function place eq
 	$(MAKE) --no-print-directory eq-layout EQ_STAGE=place
 	$(MAKE) --no-print-directory check-floorplan signoff-early
-	$(MAKE) --no-print-directory eco-function
 	@echo "ci: all steps passed"
-
-# Patched model, cases, and the sign-off command's lock, design and bench
-# groups on the ECO's patched sources
-.PHONY: eco-function
-eco-function: eco-model-test eco-cases
-	signoff run signoff/hoya_bfn_eco.toml --only lock,design,bench --out $(BUILD)/signoff/hoya_bfn_eco_function
 
 clean:
 	rm -rf $(BUILD)/*
@@ -556,301 +543,3 @@ TILE_SCAN_REPORT ?= $(BUILD)/bfn_tile/scan_chains.txt
 .PHONY: scan-table
 scan-table:
 	$(PYTHON) scripts/scan_table.py $(SCAN_REPORT) --tile-report $(TILE_SCAN_REPORT) --out doc/scan_chains.rst
-
-### first-error capture, an ECO on the frozen top (eco/)
-
-# The patches in eco/ apply to copies of the RTL, bench, model and
-# constraints in $(ECO_SRC). Nothing outside eco/ that the frozen design
-# reads changes.
-ECO = $(BUILD)/eco
-ECO_SRC = $(ECO)/src
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-ECO_RTL = $(addprefix $(ECO_SRC)/,$(SIM_RTL))
-ECO_BENCH = $(addprefix $(ECO_SRC)/,$(SIM_BENCH))
-
-.PHONY: eco-sources eco-model-test
-eco-sources:
-	@rm -rf $(ECO_SRC).new && mkdir -p $(ECO_SRC).new
-	@cp -r rtl tb model constraints $(ECO_SRC).new/
-	@mkdir -p $(ECO_SRC).new/tests && cp -r tests/cases $(ECO_SRC).new/tests/
-	@for file in $(ECO_PATCHES); do \
-	  echo "eco-sources: applying $$file"; \
-	  patch -p1 -s -d $(ECO_SRC).new < $$file || exit 1; \
-	done
-	@if [ -d $(ECO_SRC) ] && diff -r -q $(ECO_SRC) $(ECO_SRC).new > /dev/null; then \
-	  rm -rf $(ECO_SRC).new; echo "eco-sources: unchanged in $(ECO_SRC)"; \
-	else \
-	  rm -rf $(ECO_SRC) && mv $(ECO_SRC).new $(ECO_SRC); echo "eco-sources: patched copies in $(ECO_SRC)"; \
-	fi
-
-# Model tests on the patched model
-eco-model-test: eco-sources
-	cd $(ECO_SRC) && $(PYTHON) model/test_bfn_model.py
-
-# Regenerate the cases from the patched model and fail if any differs from
-# the committed ones
-.PHONY: eco-cases
-eco-cases: eco-sources
-	@rm -rf $(ECO)/cases
-	cd $(ECO_SRC) && $(PYTHON) model/make_cases.py --out $(abspath $(ECO))/cases
-	@for file in $(ECO)/cases/*; do cmp $$file tests/cases/$$(basename $$file) || exit 1; done
-	@echo "eco-cases: $$(ls $(ECO)/cases | wc -l) files equal to tests/cases"
-
-
-# The ECO's stages run as level hoya_bfn_eco in $(BUILD)/hoya_bfn_eco, on
-# the patched copies and from the frozen top's routed database.
-RTL_hoya_bfn_eco = $(addprefix $(ECO_SRC)/,$(RTL_hoya_bfn))
-SDC_hoya_bfn_eco = $(ECO_SRC)/constraints/hoya_bfn_func.sdc
-MACRO_LIBS_hoya_bfn_eco = $(MACRO_LIBS_hoya_bfn)
-CLOCKS_hoya_bfn_eco = $(CLOCKS_hoya_bfn)
-
-.PHONY: eco-synth
-eco-synth: eco-sources
-	$(MAKE) --no-print-directory tile-views
-	$(MAKE) --no-print-directory eco-synth-stage LEVEL=hoya_bfn_eco
-
-.PHONY: eco-synth-stage
-eco-synth-stage:
-	$(call stage,synth,$(RTL_hoya_bfn_eco) $(SDC_hoya_bfn_eco) $(MACRO_LIBS_hoya_bfn) tools/synth.tcl,,ECO_SYNTH_RUN)
-
-# ECO stages: plan from the two synthesized netlists, new cells placed,
-# stitched and routed in the frozen top, repair of the ECO's own nets, and
-# the final layout with its GDS. Each stage runs again when its inputs'
-# content changes.
-VIEWS_hoya_bfn_eco = $(VIEWS_hoya_bfn)
-LEVEL_INPUTS_hoya_bfn_eco = flow/hoya_bfn/setup.tcl flow/hoya_bfn/report.tcl tools/layout.tcl
-ECO_BUILD = $(BUILD)/hoya_bfn_eco
-FROZEN_TOP = $(BUILD)/hoya_bfn/final/hoya_bfn
-
-ECO_PLAN_RUN = set -o pipefail; $(PYTHON) scripts/eco_plan.py $(BUILD)/hoya_bfn/synth/hoya_bfn.v \
-                 $(LEVEL_BUILD)/synth/hoya_bfn.v $(FROZEN_TOP).v --def $(FROZEN_TOP).def --lef $(TILE_VIEWS)/bfn_tile.lef \
-                 --out $(LEVEL_BUILD)/eco_plan.tcl 2>&1 | tee $(LEVEL_BUILD)/logs/plan.log
-ECO_GDS_RUN = klayout -zz -rd layout_def=$(LEVEL_BUILD)/final/hoya_bfn.def -rd gds=$(LEVEL_BUILD)/final/hoya_bfn.gds \
-                -rd platform=$(FLOW_HOME)/platforms/asap7 $(GDS_OPTIONS_hoya_bfn) -r flow/lib/gds.py 2>&1 \
-                | tee $(LEVEL_BUILD)/logs/gds.log
-ECO_FINAL_RUN = $(LAYOUT_RUN) && $(ECO_GDS_RUN)
-
-# SHA-256 of release 1.2's layouts, which the ECO starts from
-FROZEN_DIGESTS = bfn_tile/final/bfn_tile.def=5d691287fd81f751f2c1a251da26434a41b79ed1576970031d8b7d4781d23416 \
-                 bfn_tile/final/bfn_tile.gds=95c3dea2383b08bac08e32be0ea8497f45cdadcc620fed2af8bd25ec0c036795 \
-                 hoya_bfn/final/hoya_bfn.def=8ba3a23221371fa1d6e21fd923821fa3ea0ba5c6e64bc187039666de3d72424e \
-                 hoya_bfn/final/hoya_bfn.gds=0e25069c32c337c41467892f59d1cc33591fb20efaed5d6e7fe9d7464bbb9ea1
-
-.PHONY: eco-layout eco-frozen eco-plan eco-route eco-repair eco-final frozen-digests
-eco-frozen:
-	$(MAKE) --no-print-directory final LEVEL=bfn_tile THREADS=$(THREADS)
-	$(MAKE) --no-print-directory final LEVEL=hoya_bfn THREADS=$(THREADS)
-	$(MAKE) --no-print-directory frozen-digests
-
-# Stop unless the rebuilt layouts are release 1.2's, byte for byte
-frozen-digests:
-	@status=0; \
-	for entry in $(FROZEN_DIGESTS); do \
-	  file=$(BUILD)/$${entry%%=*}; \
-	  digest=$$(sha256sum $$file 2>/dev/null | cut -d' ' -f1); \
-	  if [ "$$digest" = "$${entry#*=}" ]; then \
-	    echo "frozen-digests: $$file equals release 1.2 ($${digest:0:12})"; \
-	  else \
-	    echo "frozen-digests: $$file differs from release 1.2 ($${digest:0:12} against $${entry#*=})"; status=1; \
-	  fi; \
-	done; \
-	exit $$status
-
-eco-plan: eco-synth eco-frozen
-	$(MAKE) --no-print-directory eco-stage ECO_STAGE=plan LEVEL=hoya_bfn_eco
-
-eco-route: eco-plan
-	$(MAKE) --no-print-directory eco-stage ECO_STAGE=route LEVEL=hoya_bfn_eco
-
-eco-repair: eco-route
-	$(MAKE) --no-print-directory eco-stage ECO_STAGE=repair LEVEL=hoya_bfn_eco
-
-eco-final: eco-repair
-	$(MAKE) --no-print-directory eco-stage ECO_STAGE=final LEVEL=hoya_bfn_eco
-
-eco-layout: eco-final
-
-ECO_STAGE_INPUTS_plan = scripts/eco_plan.py scripts/netlist.py $(BUILD)/hoya_bfn/final.stamp
-ECO_STAGE_INPUTS_route = $(LAYOUT_INPUTS) flow/hoya_bfn_eco/route.tcl
-ECO_STAGE_INPUTS_repair = $(LAYOUT_INPUTS) flow/hoya_bfn_eco/repair.tcl
-ECO_STAGE_INPUTS_final = $(LAYOUT_INPUTS) flow/hoya_bfn_eco/final.tcl flow/lib/gds.py $(GDS_INPUTS_hoya_bfn)
-ECO_STAGE_BEFORE_plan = synth
-ECO_STAGE_BEFORE_route = plan
-ECO_STAGE_BEFORE_repair = route
-ECO_STAGE_BEFORE_final = repair
-ECO_STAGE_RUN_plan = ECO_PLAN_RUN
-ECO_STAGE_RUN_route = LAYOUT_RUN
-ECO_STAGE_RUN_repair = LAYOUT_RUN
-ECO_STAGE_RUN_final = ECO_FINAL_RUN
-
-.PHONY: eco-stage
-eco-stage:
-	$(call stage,$(ECO_STAGE),$(ECO_STAGE_INPUTS_$(ECO_STAGE)),$(ECO_STAGE_BEFORE_$(ECO_STAGE)),$(ECO_STAGE_RUN_$(ECO_STAGE)))
-
-### own checks of the ECO's layout, with the patched sources
-
-# The ECO's top with the frozen tile, its parasitics, activity and views
-# in $(ECO_CHECKS), and constraints from the patched copies
-ECO_CHECKS = $(BUILD)/checks_eco
-ECO_TOP = $(ECO_BUILD)/final/hoya_bfn
-ECO_SDC = $(ECO_SRC)/constraints
-ECO_TILE_NETLIST = $(BUILD)/bfn_tile/final/bfn_tile.v
-ECO_TILE_DEF = $(BUILD)/bfn_tile/final/bfn_tile.def
-ECO_TOP_SPEF = $(ECO_CHECKS)/parasitics/hoya_bfn.spef
-ECO_TILE_SPEF = $(ECO_CHECKS)/parasitics/bfn_tile.spef
-ECO_VARS = TOP_NETLIST=$(ECO_TOP).v TOP_DEF=$(ECO_TOP).def TILE_NETLIST=$(ECO_TILE_NETLIST) TILE_DEF=$(ECO_TILE_DEF) \
-           CHECKS=$(ECO_CHECKS)
-ECO_POWER_ARGS = --top-netlist $(ECO_TOP).v --tile-netlist $(ECO_TILE_NETLIST) --top-spef $(ECO_TOP_SPEF) \
-                 --tile-spef $(ECO_TILE_SPEF) --rtl $(ECO_RTL) --bench $(ECO_BENCH) --sdc $(ECO_SDC)/hoya_bfn_func.sdc
-
-.PHONY: eco-checks eco-check-xreset eco-check-floorplan-final eco-check-parasitics eco-check-power eco-check-ir
-.PHONY: eco-check-flat eco-block-views eco-check-views eco-handoff-sdc eco-check-handoff-sdc eco-hold-cells
-eco-checks:
-	@status=0; \
-	$(MAKE) --no-print-directory check-scan check-gating check-vt check-utilization $(ECO_VARS) || status=1; \
-	$(MAKE) --no-print-directory eco-check-xreset || status=1; \
-	exit $$status
-
-# Reset from an unknown state, the patched RTL and the ECO's netlist
-eco-check-xreset: eco-sources
-	@status=0; \
-	$(PYTHON) scripts/check_xreset.py hoya_bfn --sources $(ECO_SRC) --simulator "$(CHECK_SIM)" \
-	  --work $(ECO_CHECKS)/xreset || status=1; \
-	$(PYTHON) scripts/check_xreset.py hoya_bfn --sources $(ECO_SRC) --netlist $(ECO_TOP).v --tile $(ECO_TILE_NETLIST) \
-	  --simulator "$(CHECK_SIM)" --work $(ECO_CHECKS)/xreset || status=1; \
-	exit $$status
-
-eco-check-floorplan-final:
-	$(PYTHON) scripts/check_floorplan.py hoya_bfn $(ECO_TOP).def --lef $(TILE_LEF) --chains 33
-
-# The extraction logs go into the checks folder that the sub-make names.
-eco-check-parasitics:
-	$(MAKE) --no-print-directory eco-parasitics-run CHECKS=$(ECO_CHECKS)
-
-.PHONY: eco-parasitics-run
-eco-parasitics-run:
-	@mkdir -p $(CHECKS)/parasitics
-	$(call parasitics,bfn_tile,$(ECO_TILE_DEF),$(ECO_TILE_SPEF),)
-	$(call parasitics,hoya_bfn,$(ECO_TOP).def,$(ECO_TOP_SPEF),$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef $(TILE_LEF))
-
-eco-check-power: eco-sources eco-check-parasitics
-	ACTIVITY_SIM="$(ACTIVITY_SIM)" ANALYSIS_TIMER="$(ANALYSIS_TIMER)" \
-	  $(PYTHON) scripts/power_ratio.py $(ECO_POWER_ARGS) --out $(ECO_CHECKS)/power
-
-eco-check-ir: eco-sources eco-check-parasitics
-	-ACTIVITY_SIM="$(ACTIVITY_SIM)" ANALYSIS_TIMER="$(ANALYSIS_TIMER)" \
-	  $(PYTHON) scripts/power_ratio.py $(ECO_POWER_ARGS) --out $(ECO_CHECKS)/power
-	ANALYSIS_TIMER="$(ANALYSIS_TIMER)" $(PYTHON) scripts/ir_drop.py --top-database $(ECO_TOP).odb \
-	  --tile-database $(ECO_TILE_DEF:.def=.odb) --top-spef $(ECO_TOP_SPEF) --tile-spef $(ECO_TILE_SPEF) \
-	  --activity $(ECO_CHECKS)/power/workload.saif --levels $(ECO_CHECKS)/power/levels_mw.csv --bumps $(BUMPS) \
-	  --top-sdc $(ECO_SDC)/hoya_bfn_func.sdc --out $(ECO_CHECKS)/ir
-
-eco-check-flat: eco-sources eco-check-parasitics
-	ANALYSIS_TIMER="$(ANALYSIS_TIMER)" $(PYTHON) scripts/flat_timing.py --top-netlist $(ECO_TOP).v \
-	  --tile-netlist $(ECO_TILE_NETLIST) --top-spef $(ECO_TOP_SPEF) --tile-spef $(ECO_TILE_SPEF) \
-	  --sdc "$(ECO_SDC)/hoya_bfn_{mode}.sdc" --out $(ECO_CHECKS)/flat
-
-eco-hold-cells:
-	@mkdir -p $(ECO_CHECKS)
-	set -o pipefail; $(PYTHON) scripts/hold_cells.py $(ECO_TOP).v --tile-netlist $(ECO_TILE_NETLIST) \
-	  | tee $(ECO_CHECKS)/hold_cells.txt
-
-# Block views of the ECO's top, and their check against flat timing
-ECO_BLOCK_VIEWS = $(ECO_BUILD)/views
-eco-block-views:
-	@test -f $(ECO_TOP).odb || { echo "eco-block-views: no routed top in $(ECO_BUILD)/final"; exit 1; }
-	@mkdir -p $(ECO_BLOCK_VIEWS)
-	@set -o pipefail; $(ECO_BLOCK_VIEWS_RUN)
-	$(PYTHON) flow/hoya_bfn/bump_pins.py $(ECO_BLOCK_VIEWS)/hoya_bfn_straps.lef $(BUMPS) $(ECO_BLOCK_VIEWS)/hoya_bfn.lef
-	@set -o pipefail; CHECK_LEF=$(ECO_BLOCK_VIEWS)/hoya_bfn.lef CHECK_TOP=hoya_bfn CHECK_BUMPS=$(BUMPS) \
-	  openroad -no_init -no_splash -exit flow/checks/abstract.tcl 2>&1 | tee $(ECO_BLOCK_VIEWS)/abstract.log
-
-eco-check-views: eco-sources
-	ANALYSIS_TIMER="$(ANALYSIS_TIMER)" $(PYTHON) scripts/check_views.py --tile-netlist $(ECO_TILE_NETLIST) \
-	  --top-netlist $(ECO_TOP).v --tile-spef $(ECO_TILE_SPEF) --top-spef $(ECO_TOP_SPEF) \
-	  --tile-lib "$(TILE_VIEWS)/bfn_tile_{corner}.lib" --block-lib "$(ECO_BLOCK_VIEWS)/hoya_bfn_{corner}.lib" \
-	  --block-sdc $(ECO_SDC)/hoya_bfn_func.sdc --out $(ECO_CHECKS)/views
-
-# Hand-off constraints of the ECO's top from the patched copies; the
-# tile's are the frozen ones
-ECO_HANDOFF_SDC = $(ECO_CHECKS)/handoff_sdc
-define eco_handoff_sdc
-	@rm -f $(ECO_HANDOFF_SDC)/hoya_bfn_$(1).sdc $(ECO_HANDOFF_SDC)/hoya_bfn_$(1)_*.sdc
-	@for corner in $(HANDOFF_CORNERS); do \
-	  written=$(ECO_HANDOFF_SDC)/corners/hoya_bfn_$(1)_$$corner.sdc; \
-	  CHECK_CORNER=$$corner CHECK_DEF=$(ECO_TOP).def CHECK_SPEF=$(ECO_TOP_SPEF) CHECK_LEFS="$(TOP_MACRO_LEFS)" \
-	  CHECK_LIBERTY="$(subst {corner},$$corner,$(TOP_MACRO_LIBS))" CHECK_SDC=$(ECO_SDC)/hoya_bfn_$(1).sdc \
-	  CHECK_RESULT=$$written $(ANALYSIS_TIMER) flow/checks/handoff_sdc.tcl > $${written%.sdc}.log 2>&1 || \
-	    { tail -5 $${written%.sdc}.log; exit 1; }; \
-	  grep "^handoff-sdc: .* reference" $${written%.sdc}.log; \
-	done
-	@cd $(ECO_HANDOFF_SDC)/corners; \
-	alike=1; \
-	for corner in $(HANDOFF_CORNERS); do \
-	  cmp -s <(grep -v "^# Reference registers" hoya_bfn_$(1)_$(firstword $(HANDOFF_CORNERS)).sdc) \
-	    <(grep -v "^# Reference registers" hoya_bfn_$(1)_$$corner.sdc) || alike=0; \
-	done; \
-	if [ $$alike = 1 ]; then \
-	  sed "s/^# Reference registers measured at .*/# Reference registers measured at $(HANDOFF_CORNERS) alike/" \
-	    hoya_bfn_$(1)_$(firstword $(HANDOFF_CORNERS)).sdc > ../hoya_bfn_$(1).sdc; \
-	  echo "handoff-sdc: hoya_bfn $(1): same registers at $(HANDOFF_CORNERS), one file"; \
-	else \
-	  cp $(foreach corner,$(HANDOFF_CORNERS),hoya_bfn_$(1)_$(corner).sdc) ..; \
-	  echo "handoff-sdc: hoya_bfn $(1): registers differ between corners, one file a corner"; \
-	fi
-endef
-
-.PHONY: tile-handoff-sdc
-tile-handoff-sdc:
-	@test -f $(TILE_SPEF) || { echo "tile-handoff-sdc: no $(TILE_SPEF)"; exit 1; }
-	@mkdir -p $(HANDOFF_SDC)/corners
-	$(call handoff_sdc,bfn_tile,func,$(TILE_FINAL_DEF),$(TILE_SPEF),,)
-	$(call handoff_sdc,bfn_tile,shift,$(TILE_FINAL_DEF),$(TILE_SPEF),,)
-
-eco-handoff-sdc: eco-sources
-	@test -f $(ECO_TOP_SPEF) || { echo "eco-handoff-sdc: no $(ECO_TOP_SPEF) (make eco-check-parasitics)"; exit 1; }
-	@mkdir -p $(ECO_HANDOFF_SDC)/corners
-	$(MAKE) --no-print-directory tile-handoff-sdc CHECKS=$(ECO_CHECKS) TILE_SPEF=$(ECO_TILE_SPEF)
-	$(call eco_handoff_sdc,func)
-	$(call eco_handoff_sdc,shift)
-	@echo "handoff-sdc: constraints in $(ECO_HANDOFF_SDC)"
-
-eco-check-handoff-sdc: eco-sources
-	ANALYSIS_TIMER="$(ANALYSIS_TIMER)" $(PYTHON) scripts/check_handoff_sdc.py --tile-def $(ECO_TILE_DEF) \
-	  --top-def $(ECO_TOP).def --tile-spef $(ECO_TILE_SPEF) --top-spef $(ECO_TOP_SPEF) --top-lefs "$(TOP_MACRO_LEFS)" \
-	  --top-libs "$(TOP_MACRO_LIBS)" --handoff $(ECO_HANDOFF_SDC) --constraints $(ECO_SDC) \
-	  --out $(ECO_CHECKS)/handoff_sdc_timing
-
-# Hand-off views of release 1.3: the frozen tile's and the ECO's top
-ECO_HANDOFF = $(BUILD)/handoff_eco
-.PHONY: eco-handoff
-eco-handoff: eco-block-views eco-check-parasitics eco-handoff-sdc
-	@mkdir -p $(ECO_HANDOFF)/bfn_tile $(ECO_HANDOFF)/hoya_bfn $(CHECKS)/parasitics
-	$(call parasitics,bfn_tile,$(ECO_TILE_DEF),$(ECO_HANDOFF)/bfn_tile/bfn_tile.spef,)
-	$(call parasitics,hoya_bfn,$(ECO_TOP).def,$(ECO_HANDOFF)/hoya_bfn/hoya_bfn.spef,$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef $(TILE_LEF))
-	cp $(BUILD)/bfn_tile/final/bfn_tile.gds $(ECO_TILE_DEF) $(ECO_TILE_DEF:.def=.odb) $(ECO_TILE_NETLIST) \
-	  $(TILE_VIEWS)/bfn_tile.lef $(TILE_VIEWS)/bfn_tile_SS.lib $(TILE_VIEWS)/bfn_tile_TT.lib $(TILE_VIEWS)/bfn_tile_FF.lib \
-	  $(ECO_HANDOFF)/bfn_tile/
-	cp $(ECO_TOP).gds $(ECO_TOP).def $(ECO_TOP).odb $(ECO_TOP).v \
-	  $(ECO_BLOCK_VIEWS)/hoya_bfn.lef $(ECO_BLOCK_VIEWS)/hoya_bfn_SS.lib $(ECO_BLOCK_VIEWS)/hoya_bfn_TT.lib \
-	  $(ECO_BLOCK_VIEWS)/hoya_bfn_FF.lib $(ECO_HANDOFF)/hoya_bfn/
-	rm -f $(ECO_HANDOFF)/bfn_tile/*.sdc $(ECO_HANDOFF)/hoya_bfn/*.sdc
-	cp $(ECO_HANDOFF_SDC)/bfn_tile_*.sdc $(ECO_HANDOFF)/bfn_tile/
-	cp $(ECO_HANDOFF_SDC)/hoya_bfn_*.sdc $(ECO_HANDOFF)/hoya_bfn/
-	@echo "eco-handoff: views in $(ECO_HANDOFF)"
-
-# Chain table and layout picture of the ECO's top
-.PHONY: eco-scan-table eco-picture
-eco-scan-table:
-	$(PYTHON) scripts/scan_table.py $(ECO_BUILD)/scan_chains.txt --tile-report $(TILE_SCAN_REPORT) --out doc/scan_chains.rst
-
-eco-picture:
-	@mkdir -p doc/images
-	LEVEL_BUILD=$(ECO_BUILD) LAYOUT_DEF=$(ECO_TOP).def PICTURE=doc/images/hoya_bfn.png \
-	  PICTURE_WIDTH=1000 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/hoya_bfn/picture.tcl
-
-# Tables and drop maps of the power guide from the ECO's checks and its
-# whole sign-off run
-.PHONY: eco-power-tables
-eco-power-tables:
-	$(MAKE) --no-print-directory power-tables $(ECO_VARS) SIGNOFF_TOP_REPORT=build/signoff/hoya_bfn_eco/report.json

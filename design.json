@@ -68,7 +68,8 @@
    "+test=reset_core",
    "+test=reset_ring",
    "+test=reset_both",
-   "+test=random +seed=1"
+   "+test=random +seed=1",
+   "+test=first_error"
   ]
  },
  "spec": "doc/spec.rst",

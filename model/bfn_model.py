@@ -35,6 +35,11 @@ STIM_BITS = DATA_BITS + WORDS + TILES * CTRL_BITS + TILES + TILES * STAGE_BITS
 
 RING_BLOCK_ID = 0x42
 RING_RESET_VALUE = (RING_BLOCK_ID << 24) | (0xFF << 1) | 1
+ERR_MODE_FIRST = 0b000001
+
+# The capture stays 0 for 14 edges after a clear or core reset, because the
+# waves that align in that time lost their early reports to the clear.
+ERR_HOLD_OFF = 14
 
 
 def shuffle(output):
@@ -135,6 +140,7 @@ class ConfigRing:
         self.net_en = 1
         self.stg_en = 0xFF
         self.err_clear = 0
+        self.err_mode = 0
 
     @property
     def data_out(self):
@@ -142,9 +148,11 @@ class ConfigRing:
 
     @property
     def config_bits(self):
-        return self.net_en | (self.stg_en << 1) | (self.err_clear << 9)
+        return self.net_en | (self.stg_en << 1) | (self.err_clear << 9) | (self.err_mode << 10)
 
-    def step(self, shift=0, data_in=0, update=0, err_flags=0, rst=False):
+    def step(self, shift=0, data_in=0, update=0, err_status=0, rst=False):
+        # The caller passes err_status as the synchronizers deliver it. Each
+        # bit of the block can take a change one ring edge later.
         if rst:
             self.reset()
             return
@@ -156,7 +164,8 @@ class ConfigRing:
             self.net_en = self.shift_register & 1
             self.stg_en = (self.shift_register >> 1) & 0xFF
             self.err_clear = (self.shift_register >> 9) & 1
-            self.shift_register = (RING_BLOCK_ID << 24) | ((err_flags & 0xFF) << 16) | self.config_bits
+            self.err_mode = int((self.shift_register >> 10) & 0x3F == ERR_MODE_FIRST)
+            self.shift_register = (RING_BLOCK_ID << 24) | ((err_status & 0xFF) << 16) | self.config_bits
 
 
 def _idle_request():
@@ -187,9 +196,12 @@ class BfnModel:
         self.depth = park_depth
         self.sram = [[[None] * LANES for _ in range(ROWS)] for _ in range(TILES)]
         self.sram_rdata = [[None] * LANES for _ in range(TILES)]
+        # Ring settings as the core sees them, set by the caller. The block can
+        # take each change one core edge later than an ideal synchronizer would.
         self.net_en = 1
         self.stg_en = 0xFF
         self.err_clear = 0
+        self.err_mode = 0
         self.edge = 0
         self.reset()
 
@@ -203,6 +215,10 @@ class BfnModel:
         self.park = [[] for _ in range(TILES)]
         self.stages = [[_idle_request() for _ in range(5)] for _ in range(TILES)]
         self.err_flag = 0
+        self.err_delay = [[0] * (2 * (TILES - 1 - k)) for k in range(TILES)]
+        self.first = 0
+        self.err_hold = ERR_HOLD_OFF
+        self.err_status = 0
 
     # Observation
 
@@ -215,6 +231,13 @@ class BfnModel:
 
     def err_out(self):
         return sum(tile.err << k for k, tile in enumerate(self.tiles))
+
+    def aligned(self):
+        # Tile 7 has no delay, so its bit is its err_o.
+        vector = 0
+        for k, line in enumerate(self.err_delay):
+            vector |= (line[-1] if line else self.tiles[k].err) << k
+        return vector
 
     def stg_wdata(self, k):
         return list(self.tiles[k].write_data)
@@ -324,6 +347,7 @@ class BfnModel:
 
         # staging: SRAM read before write on one edge, then the stage registers
         err_out = self.err_out()
+        aligned = self.aligned()
         for k in range(TILES):
             tile = self.tiles[k]
             stage1, stage2, stage3, stage4, stage5 = self.stages[k]
@@ -359,11 +383,24 @@ class BfnModel:
         self.in_valid, self.in_data = in_valid, in_data
         self.out_valid, self.out_data = out_valid, out_data
 
-        # sticky error flags, clear wins
+        # status register, from the records before the edge
+        err_status = self.first if self.err_mode else self.err_flag
+
+        # sticky flags, delay and capture, clear wins
         if self.err_clear:
             self.err_flag = 0
+            self.err_delay = [[0] * len(line) for line in self.err_delay]
+            self.first = 0
+            self.err_hold = ERR_HOLD_OFF
         else:
             self.err_flag |= err_out
+            self.err_delay = [[err_out >> k & 1] + line[:-1] if line else line
+                              for k, line in enumerate(self.err_delay)]
+            if self.err_hold:
+                self.err_hold -= 1
+            elif not self.first:
+                self.first = aligned
+        self.err_status = err_status
 
         # core reset clears valid bits and control, marks data unknown and keeps the SRAM
         if rst:

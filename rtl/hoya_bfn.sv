@@ -31,8 +31,9 @@ module hoya_bfn
   logic                                           net_en;
   logic [TILE_COUNT-1:0]                          stg_en;
   logic                                           err_clear;
+  logic                                           err_first;
   logic [TILE_COUNT-1:0]                          tile_err;
-  logic [TILE_COUNT-1:0]                          err_flag;
+  logic [TILE_COUNT-1:0]                          err_status;
   logic [TILE_COUNT:0][EDGE_DATA_BITS-1:0]        link_data;
   logic [TILE_COUNT:0][PORT_COUNT-1:0]            link_valid;
   logic [TILE_COUNT-1:0][CTRL_BITS-1:0]           tile_ctrl;
@@ -73,19 +74,21 @@ module hoya_bfn
     .ring_shift_i  (ring_shift_i),
     .ring_update_i (ring_update_i),
     .ring_data_o   (ring_data_o),
-    .err_flag_i    (err_flag),
+    .err_status_i  (err_status),
     .net_en_o      (net_en),
     .stg_en_o      (stg_en),
-    .err_clear_o   (err_clear)
+    .err_clear_o   (err_clear),
+    .err_first_o   (err_first)
   );
 
   bfn_err_flags u_err_flags (
-    .clk         (core_clk),
-    .core_rst_n  (core_rst_sync_n),
-    .scan_en     (scan_en),
-    .err_clear_i (err_clear),
-    .tile_err_i  (tile_err),
-    .err_flag_o  (err_flag)
+    .clk          (core_clk),
+    .core_rst_n   (core_rst_sync_n),
+    .scan_en      (scan_en),
+    .err_clear_i  (err_clear),
+    .err_first_i  (err_first),
+    .tile_err_i   (tile_err),
+    .err_status_o (err_status)
   );
 
   // Register the west edge

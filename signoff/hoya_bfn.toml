@@ -84,8 +84,13 @@ reason = "ring settings are quasi-static levels, each bit through its own two-fl
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_config_ring.err_first_q"]
+reason = "the error mode bit is a quasi-static level, through its own two-flop synchronizer into core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_err_flags.*"]
-reason = "sticky error flags are levels, each through a two-flop synchronizer into ring_clk"
+reason = "error status (sticky flags or first-error capture) is a level of the status register, each through a two-flop synchronizer into ring_clk"
 
 # Each raw reset reaches only the first stage of its own two-flop
 # synchronizer, which drives the synchronous reset of its domain.

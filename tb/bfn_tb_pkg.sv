@@ -112,6 +112,295 @@ package bfn_tb_pkg;
     return -1;
   endfunction
 
+  // Error registers in one outcome that the crossings and resets leave open
+  // The delay holds the aligned vector of core edge x at bits 8(x mod 32)+7:8(x mod 32).
+  typedef struct packed {
+    bit         known;
+    bit         clear;
+    bit         mode;
+    bit [15:0]  clear_taken;
+    bit [15:0]  mode_taken;
+    bit [31:0]  cleared;
+    bit [7:0]   flags;
+    bit [7:0]   first;
+    bit [7:0]   status;
+    bit [255:0] delay;
+  } capture_state_t;
+
+  // Configuration bit on its way to the core
+  typedef struct {
+    bit  value;
+    real early;
+    real late;
+    int  after_early;
+    int  after_late;
+  } crossing_t;
+
+  localparam int CAPTURE_STATES = 64;
+  localparam int CAPTURE_HISTORY = 64;
+
+  // First-error capture, sticky flags and status register of the core domain, as the interface specifies them
+  // Every outcome that a crossing or a reset leaves open is followed as a state of its own, so that a ring
+  // update is given each status bit that some outcome and some sampling edge allow.
+  class bfn_capture;
+    capture_state_t states [$];
+    crossing_t clear_crossings [$];
+    crossing_t mode_crossings [$];
+    bit last_clear;
+    bit last_mode;
+    bit reset_open;
+    real last_edge_time;
+    real ring_period;
+    real edge_time [CAPTURE_HISTORY];
+    bit [7:0] may_zero [CAPTURE_HISTORY];
+    bit [7:0] may_one [CAPTURE_HISTORY];
+    int most_states;
+    int faults;
+
+    function new(real ring_period_ns);
+      capture_state_t state;
+      ring_period = ring_period_ns;
+      state = '0;
+      states.push_back(state);
+      last_clear = 1'b0;
+      last_mode = 1'b0;
+      reset_open = 1'b0;
+      last_edge_time = -1.0;
+      for (int i = 0; i < CAPTURE_HISTORY; i++) begin
+        edge_time[i] = -1.0e9;
+        may_zero[i] = '1;
+        may_one[i] = '1;
+      end
+      most_states = 1;
+      faults = 0;
+    endfunction
+
+    // Open a crossing of a configuration bit loaded between times early and late
+    function crossing_t crossing(bit value, real early, real late);
+      crossing_t item;
+      item.value = value;
+      item.early = early;
+      item.late = late;
+      item.after_early = (last_edge_time > early) ? 1 : 0;
+      item.after_late = (last_edge_time > late) ? 1 : 0;
+      return item;
+    endfunction
+
+    // Ring update at time t that loads err_clear and err_mode
+    function void config_update(real t, bit clear, bit mode, bit unknown);
+      if (unknown) begin
+        faults++;
+        return;
+      end
+      if (clear != last_clear) clear_crossings.push_back(crossing(clear, t, t));
+      if (mode != last_mode) mode_crossings.push_back(crossing(mode, t, t));
+      last_clear = clear;
+      last_mode = mode;
+    endfunction
+
+    // Ring edge at which the ring's registers may see reset, or surely see it
+    // The reset configuration crosses like an update, from the first edge that may reset the ring to the
+    // first that surely does.
+    function void ring_reset(real t, bit sure);
+      crossing_t item;
+      if (!reset_open) begin
+        reset_open = 1'b1;
+        clear_crossings.push_back(crossing(1'b0, t, sure ? t : 1.0e18));
+        mode_crossings.push_back(crossing(1'b0, t, sure ? t : 1.0e18));
+        last_clear = 1'b0;
+        last_mode = 1'b0;
+      end else if (sure && clear_crossings[clear_crossings.size() - 1].late > 1.0e17) begin
+        item = clear_crossings[clear_crossings.size() - 1];
+        item.late = t;
+        item.after_late = (last_edge_time > t) ? 1 : 0;
+        clear_crossings[clear_crossings.size() - 1] = item;
+        item.value = 1'b0;
+        item.early = mode_crossings[mode_crossings.size() - 1].early;
+        item.after_early = mode_crossings[mode_crossings.size() - 1].after_early;
+        mode_crossings[mode_crossings.size() - 1] = item;
+      end
+    endfunction
+
+    function void ring_running(real t);
+      if (reset_open && clear_crossings[clear_crossings.size() - 1].late > 1.0e17) ring_reset(t, 1'b1);
+      reset_open = 1'b0;
+    endfunction
+
+    // Take the crossings of one bit that may or must act at this edge, branching where either is allowed
+    // err_clear acts from the second or third core edge after its ring edge. The status register takes the newly
+    // selected record one edge later than that, so err_mode is taken from the third or fourth.
+    function void take_crossings(ref capture_state_t pending [$], input bit mode_bit);
+      capture_state_t done [$];
+      capture_state_t state;
+      crossing_t item;
+      int taken;
+      int delay;
+      while (pending.size() > 0) begin
+        state = pending.pop_front();
+        taken = mode_bit ? int'(state.mode_taken) : int'(state.clear_taken);
+        if (mode_bit && taken < mode_crossings.size()) item = mode_crossings[taken];
+        else if (!mode_bit && taken < clear_crossings.size()) item = clear_crossings[taken];
+        else begin
+          done.push_back(state);
+          continue;
+        end
+        delay = mode_bit ? 1 : 0;
+        if (item.after_late < 3 + delay && item.after_early < 2 + delay) begin
+          done.push_back(state);
+          continue;
+        end
+        if (item.after_late < 3 + delay) done.push_back(state);
+        if (mode_bit) begin
+          state.mode = item.value;
+          state.mode_taken++;
+        end else begin
+          state.clear = item.value;
+          state.clear_taken++;
+        end
+        pending.push_back(state);
+      end
+      pending = done;
+    endfunction
+
+    // Step one outcome through core edge x
+    function capture_state_t step(capture_state_t state, int x, bit reset, bit [7:0] report);
+      capture_state_t next;
+      bit [7:0] kept;
+      bit [7:0] vector;
+      int slot;
+      next = state;
+      if (reset) begin
+        next.known = 1'b1;
+        next.flags = '0;
+        next.first = '0;
+        next.status = '0;
+        next.delay = '0;
+        next.cleared = x;
+        return next;
+      end
+      if (!state.known) return next;
+
+      // Status register, flags and the delay that discards reports while err_clear is seen
+      next.status = state.mode ? state.first : state.flags;
+      kept = state.clear ? 8'h00 : report;
+      next.flags = state.clear ? 8'h00 : state.flags | report;
+      for (int k = 0; k < 8; k++)
+        if (kept[k]) next.delay[8 * ((x + 14 - 2 * k) % 32) + k] = 1'b1;
+      slot = x % 32;
+      vector = next.delay[8 * slot +: 8];
+      next.delay[8 * slot +: 8] = '0;
+
+      // First wave after the hold-off
+      if (state.clear) begin
+        next.first = '0;
+        next.cleared = x;
+      end else if (state.first == '0 && x >= int'(state.cleared) + 15 && vector != '0) begin
+        next.first = vector;
+      end
+
+      // Forget the clear edge once its hold-off has passed, so that equal outcomes merge
+      if (x >= int'(next.cleared) + 15) next.cleared = '0;
+      return next;
+    endfunction
+
+    // Step every outcome through core edge x at time t
+    // reset and report_maybe give what the edge may or may not see; report gives the reports it surely samples.
+    function void core_edge(real t, int x, bit [1:0] reset, bit [7:0] report, bit [7:0] report_maybe);
+      capture_state_t pending [$];
+      capture_state_t next [$];
+      capture_state_t state;
+      bit duplicate;
+      bit [7:0] extra;
+      int slot;
+
+      for (int i = 0; i < clear_crossings.size(); i++) begin
+        if (t > clear_crossings[i].early) clear_crossings[i].after_early++;
+        if (t > clear_crossings[i].late) clear_crossings[i].after_late++;
+      end
+      for (int i = 0; i < mode_crossings.size(); i++) begin
+        if (t > mode_crossings[i].early) mode_crossings[i].after_early++;
+        if (t > mode_crossings[i].late) mode_crossings[i].after_late++;
+      end
+      last_edge_time = t;
+
+      foreach (states[i]) begin
+        pending.delete();
+        pending.push_back(states[i]);
+        take_crossings(pending, 1'b0);
+        take_crossings(pending, 1'b1);
+        foreach (pending[j]) begin
+          for (int seen = 0; seen < 2; seen++) begin
+            if (seen == 1 && reset == NO) continue;
+            if (seen == 0 && reset == YES) continue;
+            extra = report_maybe;
+            forever begin
+              state = step(pending[j], x, seen == 1, report | extra);
+              duplicate = 1'b0;
+              foreach (next[n]) if (next[n] == state) duplicate = 1'b1;
+              if (!duplicate) next.push_back(state);
+              if (extra == '0) break;
+              extra = (extra - 8'd1) & report_maybe;
+            end
+          end
+        end
+      end
+      if (next.size() > CAPTURE_STATES) begin
+        faults++;
+        while (next.size() > CAPTURE_STATES) void'(next.pop_back());
+      end
+      if (next.size() > most_states) most_states = next.size();
+      states = next;
+
+      // Record what the status register may hold after this edge
+      slot = x % CAPTURE_HISTORY;
+      edge_time[slot] = t;
+      may_zero[slot] = '0;
+      may_one[slot] = '0;
+      foreach (states[i]) begin
+        if (!states[i].known) begin
+          may_zero[slot] = '1;
+          may_one[slot] = '1;
+        end else begin
+          may_zero[slot] |= ~states[i].status;
+          may_one[slot] |= states[i].status;
+        end
+      end
+    endfunction
+
+    // Status bits that an update at ring edge time t may capture
+    // A change at core edge x is captured from the fourth ring edge after x, may be at the third, and is not at
+    // the second. A core edge on the very time of the second ring edge before t may also be captured, as the
+    // simulator orders the two edges freely.
+    function void status_at(real t, output bit [7:0] zero, output bit [7:0] one);
+      real sure_before;
+      real maybe_until;
+      real latest;
+      int from;
+      sure_before = t - 3.0 * ring_period - 0.001;
+      maybe_until = t - 2.0 * ring_period + 0.001;
+      from = -1;
+      latest = -1.0e9;
+      for (int i = 0; i < CAPTURE_HISTORY; i++)
+        if (edge_time[i] < sure_before && edge_time[i] > latest) begin
+          latest = edge_time[i];
+          from = i;
+        end
+      if (from < 0) begin
+        zero = '1;
+        one = '1;
+        return;
+      end
+      zero = may_zero[from];
+      one = may_one[from];
+      for (int i = 0; i < CAPTURE_HISTORY; i++)
+        if (edge_time[i] > latest && edge_time[i] <= maybe_until) begin
+          zero |= may_zero[i];
+          one |= may_one[i];
+        end
+    endfunction
+
+  endclass
+
   class bfn_scoreboard;
 
     // Core domain registers
@@ -171,6 +460,18 @@ package bfn_tb_pkg;
     int ram_writes;
     int bench_faults;
 
+    // First-error capture, which predicts the error status in place of the sticky flags when capture_on is set
+    // The status bits that the latest update may capture, and those of the update before it, whose capture
+    // the latest access shifted out
+    bfn_capture capture;
+    bit capture_on;
+    bit [7:0] report_next;
+    bit [7:0] report_next_maybe;
+    bit [7:0] status_may_zero;
+    bit [7:0] status_may_one;
+    bit [7:0] shown_may_zero;
+    bit [7:0] shown_may_one;
+
     function new(real core_period_ns, real ring_period_ns);
       core_period = core_period_ns;
       ring_period = ring_period_ns;
@@ -216,6 +517,14 @@ package bfn_tb_pkg;
       ram_reads = 0;
       ram_writes = 0;
       bench_faults = 0;
+      capture = new(ring_period_ns);
+      capture_on = 1'b0;
+      report_next = '0;
+      report_next_maybe = '0;
+      status_may_zero = '1;
+      status_may_one = '1;
+      shown_may_zero = '1;
+      shown_may_one = '1;
     endfunction
 
     // Find the configuration as the core sees it at time t
@@ -500,6 +809,17 @@ package bfn_tb_pkg;
       clear = config_bit(t, 9);
       if (config_bit(t + core_period, 9) != clear) clear = MAYBE;
       for (int k = 0; k < TILES; k++) flag_update(k, t, clear, ambiguous, reset);
+
+      // Step the capture with the reports that the block samples at this edge, and keep those of the next
+      // A tile's error register may miss its report on an edge that may see reset.
+      if (capture_on) begin
+        capture.core_edge(t, edge_number, (mode == EDGE_RESET) ? YES : (mode == EDGE_RUN) ? NO : MAYBE,
+                          report_next, report_next_maybe);
+        for (int k = 0; k < TILES; k++) begin
+          report_next[k] = (err_event[k] == YES && !ambiguous);
+          report_next_maybe[k] = (err_event[k] == MAYBE) || (err_event[k] == YES && ambiguous);
+        end
+      end
     endfunction
 
     // Step one ring_clk edge at time t
@@ -507,6 +827,8 @@ package bfn_tb_pkg;
       bit [9:0] value;
       bit [7:0] flags;
       bit [7:0] flags_x;
+      bit err_mode;
+      bit err_mode_x;
 
       if (ring_reset_recent > 0) ring_reset_recent--;
       if (mode == EDGE_RESET || mode == EDGE_RELEASE) begin
@@ -515,9 +837,15 @@ package bfn_tb_pkg;
         ring_reset_recent = 4;
         config_change(t, CONFIG_RESET, '0, 1'b1);
         if ((shift || update) && mode == EDGE_RELEASE) bench_faults++;
+        if (capture_on) begin
+          capture.ring_reset(t, 1'b1);
+          status_may_zero = '1;
+          status_may_one = '0;
+        end
         return;
       end
       if (mode == EDGE_AMBIGUOUS) begin
+        if (capture_on) capture.ring_reset(t, 1'b0);
         ring_sr_x = ring_sr_x | (ring_sr ^ RING_RESET_VALUE);
         if (shift || update) begin
           ring_sr_x = '1;
@@ -527,21 +855,33 @@ package bfn_tb_pkg;
         end
         return;
       end
+      if (capture_on) capture.ring_running(t);
       if (shift) begin
         ring_sr = {data_in, ring_sr[31:1]};
         ring_sr_x = {1'b0, ring_sr_x[31:1]};
       end else if (update) begin
         value = ring_sr[9:0];
-        // Take a flag as unknown while it may still be crossing, or while the ring's synchronizer recovers from reset
-        for (int k = 0; k < TILES; k++) begin
-          flags[k] = (err_flag[k] == YES);
-          flags_x[k] = (err_flag[k] == MAYBE)
-                     || (t - err_change[k] < 2.0 * core_period + 3.0 * ring_period)
-                     || (ring_reset_recent > 0 && err_flag[k] != NO);
+        err_mode = (ring_sr[15:10] == 6'b000001);
+        err_mode_x = |ring_sr_x[15:10];
+        if (capture_on) begin
+          shown_may_zero = status_may_zero;
+          shown_may_one = status_may_one;
+          capture.status_at(t, status_may_zero, status_may_one);
+          flags = status_may_one & ~status_may_zero;
+          flags_x = status_may_one & status_may_zero;
+          capture.config_update(t, value[9], err_mode, ring_sr_x[9] | err_mode_x);
+        end else begin
+          // Take a flag as unknown while it may still be crossing, or while the ring's synchronizer recovers from reset
+          for (int k = 0; k < TILES; k++) begin
+            flags[k] = (err_flag[k] == YES);
+            flags_x[k] = (err_flag[k] == MAYBE)
+                       || (t - err_change[k] < 2.0 * core_period + 3.0 * ring_period)
+                       || (ring_reset_recent > 0 && err_flag[k] != NO);
+          end
         end
         config_change(t, value, ring_sr_x[9:0], 1'b1);
-        ring_sr = {BLOCK_ID, flags, 6'b0, value};
-        ring_sr_x = {8'h00, flags_x, 6'b0, ring_sr_x[9:0]};
+        ring_sr = {BLOCK_ID, flags, 5'b0, err_mode, value};
+        ring_sr_x = {8'h00, flags_x, 5'b0, err_mode_x, ring_sr_x[9:0]};
       end
     endfunction
 
