@@ -83,16 +83,3 @@ BLOCK_VIEWS_RUN = for corner in SS TT FF; do \
                       -a -o $(BLOCK_VIEWS)/runtime.txt laypnr -exit -no_splash -threads $(THREADS) flow/hoya_bfn/views.tcl \
                       2>&1 | tee $(BLOCK_VIEWS)/views_$$corner.log || exit 1; \
                   done
-
-# synthesis of the patched top of the first-error capture ECO, from the
-# copies that eco-sources patched
-ECO_SYNTH_RUN = $(STAGE_TIME) gatesyn tools/synth.tcl top=hoya_bfn out=$(LEVEL_BUILD)/synth threads=$(THREADS) \
-                  sdc=$(SDC_$(LEVEL)) macro_libs="$(MACRO_LIBS_$(LEVEL))" $(RTL_$(LEVEL)) \
-                  2>&1 | tee $(LEVEL_BUILD)/logs/synth.log
-
-# block views of the ECO's routed top, one corner a session
-ECO_BLOCK_VIEWS_RUN = for corner in SS TT FF; do \
-                        CORNER=$$corner LEVEL_BUILD=$(ECO_BUILD) /usr/bin/time -f "views $$corner: %e s, %M kB" \
-                          -a -o $(ECO_BLOCK_VIEWS)/runtime.txt laypnr -exit -no_splash -threads $(THREADS) \
-                          flow/hoya_bfn_eco/views.tcl 2>&1 | tee $(ECO_BLOCK_VIEWS)/views_$$corner.log || exit 1; \
-                      done

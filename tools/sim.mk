@@ -148,17 +148,3 @@ sim-sram-bad:
 	  echo "sim-sram-bad: failed without an SRAM pin mismatch, see $(SIM_BAD_DIR)/staging.log"; exit 1; fi; \
 	grep -m 2 "SRAM 2 read enable" $(SIM_BAD_DIR)/staging.log; \
 	echo "sim-sram-bad: refused as expected"
-
-.PHONY: eco-sim eco-sim-random-start eco-sim-poppy
-# Bench runs on the patched RTL with the patched bench
-eco-sim: eco-sources
-	$(MAKE) --no-print-directory sim-runs SIM_DIR=$(ECO)/sim SIM_RTL="$(ECO_RTL)" SIM_BENCH="$(ECO_BENCH)" \
-	  SIM_RUNS=$(ECO_SRC)/tb/runs.txt
-
-eco-sim-random-start: eco-sources
-	$(MAKE) --no-print-directory sim-random-start SIM_DIR=$(ECO)/sim SIM_RTL="$(ECO_RTL)" SIM_BENCH="$(ECO_BENCH)" \
-	  SIM_RUNS=$(ECO_SRC)/tb/runs.txt
-
-eco-sim-poppy: eco-sources
-	$(MAKE) --no-print-directory sim-poppy SIM_DIR=$(ECO)/sim SIM_RTL="$(ECO_RTL)" SIM_BENCH="$(ECO_BENCH)" \
-	  SIM_RUNS=$(ECO_SRC)/tb/runs.txt
