@@ -23,9 +23,26 @@ set_load 5 [all_outputs]
 # this line, because its driving cell would count into every arc of the view.
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports core_clk]
 
-# port budgets against the mean register clock
+# port budgets against the mean register clock, from one named register
 source /opt/signoff/sdc.tcl
+source constraints/reference_offsets.tcl
 set outside [at_mean_arrival core_clk]
+
+# Count every budget from this east data register once the tree is built,
+# rather than from the register that each timer finds nearest the mean.
+# Sign-off chose it at SS for release 1.3, and it shares the east branch of
+# the tree with the registers behind the outputs. Each budget is shifted by
+# the register's offset from the mean, as each timer reads it, so that the
+# budgets still count from the mean of all registers, which the west
+# registers pull some 6 ps ahead of the east ones. Maximum delays take the
+# slow corner's offset and minimum delays the fast one's.
+set late_offset 0.0
+set early_offset 0.0
+if {[dict exists $outside -reference_pin]} {
+    set reference [get_pins {u_east.g_word\[114\].data_q\[2\]$_DFF_P_/CLK}]
+    dict set outside -reference_pin $reference
+    lassign [reference_offsets core_clk $reference] late_offset early_offset
+}
 
 # Every port has 4 ns in shift. The hold rule is that of the functional
 # mode, since it does not depend on the period.
@@ -33,7 +50,7 @@ set inputs [get_ports {west_data_i* west_valid_i* ctrl_i* stg_wgrp_i* stg_wmask_
 set outputs [get_ports {east_data_o* east_valid_o* stg_wdata_o* err_o scan_out*}]
 
 # scan chains and all other ports
-set_input_delay {*}$outside -max 4000 $inputs
-set_input_delay {*}$outside -min 20 $inputs
-set_output_delay {*}$outside -max 4000 $outputs
-set_output_delay {*}$outside -min -20 $outputs
+set_input_delay {*}$outside -max [expr {4000 - $late_offset}] $inputs
+set_input_delay {*}$outside -min [expr {20 - $early_offset}] $inputs
+set_output_delay {*}$outside -max [expr {4000 + $late_offset}] $outputs
+set_output_delay {*}$outside -min [expr {-20 + $early_offset}] $outputs

@@ -35,6 +35,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist", help="routed netlist of the level")
     parser.add_argument("--tile-netlist", help="tile netlist, for the tile's pin directions at the top")
+    parser.add_argument("--max-cells", type=int, help="fail above this many hold cells in the level")
+    parser.add_argument("--tile-cells", type=int, help="hold cells of one tile, for the block's count")
+    parser.add_argument("--max-block", type=int, help="fail above this many hold cells in eight tiles and the top")
     args = parser.parse_args()
 
     sizes, directions = netlist.read_lef(netlist.CELL_LEFS + [netlist.RAM_LEF])
@@ -57,6 +60,8 @@ def main():
         return bool(netlist.BUFFER.match(master))
 
     def is_hold(name):
+        if netlist.SPARE.match(name):
+            return False
         return bool(HOLD_NAME.match(name)) or bool(DELAY_CELL.match(masters.get(name, "")))
 
     # Walk back through buffers to the source of a cell's input
@@ -173,11 +178,17 @@ def main():
         total += 1
         total_area += area
     own = sum(1 for name, master, _ in module.instances
-              if not netlist.PHYSICAL.match(master) and master not in (TILE, RAM))
+              if not netlist.PHYSICAL.match(master) and master not in (TILE, RAM) and not netlist.SPARE.match(name))
+    spares = sum(1 for name, _, _ in module.instances if netlist.SPARE.match(name))
 
     print()
-    print(f"Hold cells of {module.name}: {total} of {own} own cells, {total_area:.1f} um2")
+    print(f"Hold cells of {module.name}: {total} of {own} own cells, {total_area:.1f} um2 "
+          f"({spares} spare cells apart)")
     print(f"  {'source':<30}{'load':<40}{'cells':>8}{'area um2':>10}  masters")
+    # The tile has no top: its own registers and logic go by their plain names.
+    if module.name != "hoya_bfn":
+        classes = {(origin.replace("top ", ""), load.replace("top ", "")): entry
+                   for (origin, load), entry in classes.items()}
     for (origin, load), (count, area, kinds) in sorted(classes.items(), key=lambda item: -item[1][0]):
         masters_text = ", ".join(f"{kind} {number}" for kind, number in sorted(kinds.items()))
         print(f"  {origin:<30}{load:<40}{count:>8}{area:>10.1f}  {masters_text}")
@@ -202,7 +213,21 @@ def main():
         by_class[kind][1] += area
     print("  by class: " + ", ".join(f"{kind} {count} ({area:.1f} um2)"
                                       for kind, (count, area) in by_class.items()))
-    return 0
+
+    # Hold the counts to their targets
+    status = 0
+    if args.max_cells is not None:
+        verdict = "pass" if total <= args.max_cells else "FAIL"
+        print(f"hold cells: {module.name} {total}, at most {args.max_cells}: {verdict}")
+        status |= verdict != "pass"
+    if args.max_block is not None:
+        if args.tile_cells is None:
+            netlist.fail("--max-block needs --tile-cells")
+        block = 8 * args.tile_cells + total
+        verdict = "pass" if block <= args.max_block else "FAIL"
+        print(f"hold cells: block {block} (8 x {args.tile_cells} + {total}), at most {args.max_block}: {verdict}")
+        status |= verdict != "pass"
+    return status
 
 
 if __name__ == "__main__":

@@ -144,6 +144,16 @@ puts "place: $output_buffers outputs buffered"
 # Place the logic among the registers, from their places.
 global_placement -incremental -timing_driven -density $place_density
 
+# Fix groups of spare cells on a grid of about 20 um over the core. Their
+# flops hang on the park gates alone. The tree clocks the west gates early,
+# and on the east and lane gates sign-off's equivalence check left one
+# spare flop of each group undecided.
+source flow/lib/spares.tcl
+file mkdir $build/reports
+set spare_points [spare_grid [ord::dbu_to_microns [$core xMin]] [ord::dbu_to_microns [$core yMin]] \
+                      [ord::dbu_to_microns [$core xMax]] [ord::dbu_to_microns [$core yMax]] 20.0 core]
+place_spares $spare_points L {g_park_*_u_park_u_gate_*} {} $build/reports/spares.txt
+
 # Free the held registers for repair and legalization.
 foreach cell $guided { [lindex $cell 4] setPlacementStatus PLACED }
 foreach inst $write_register { $inst setPlacementStatus PLACED }
@@ -186,11 +196,11 @@ foreach cell $guided {
     lappend offsets($kind) [expr {abs(([$box yMin] + [$box yMax]) / 2 - [$pin yMin]) / 1000.0}]
 }
 
-# Count cells by threshold, and hold SLVT to a quarter of them.
+# Count cells by threshold, spares apart, and hold SLVT to a quarter of them.
 set count(all) 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] ne "CORE"} continue
+    if {[$master getType] ne "CORE" || [string match spare_g* [$inst getName]]} continue
     regexp {_ASAP7_75t_([A-Z]+)$} [$master getName] -> vt
     incr count(all)
     incr count($vt)
@@ -201,7 +211,11 @@ set lines [list "cells $count(all)"]
 foreach vt {L R SL} {
     lappend lines [format "vt_%s %d %.1f%%" $vt $count($vt) [expr {100.0 * $count($vt) / $count(all)}]]
 }
-lappend lines [format "cell_area_um2 %.1f" [expr {[rsz::design_area] * 1e12}]]
+set spare [spare_figures]
+set cell_area [expr {[rsz::design_area] * 1e12 - [dict get $spare spare_area]}]
+lappend lines [format "cell_area_um2 %.1f" $cell_area]
+lappend lines [format "spare_cells %d, %.1f um2, %.2f%% of the cell area" [dict get $spare spare_cells] \
+    [dict get $spare spare_area] [expr {100.0 * [dict get $spare spare_area] / $cell_area}]]
 lappend lines [format "setup_wns_ps %.1f" [sta::worst_slack -max]]
 lappend lines [format "setup_tns_ps %.1f" [sta::total_negative_slack -max]]
 lappend lines [format "hold_wns_ps %.1f" [sta::worst_slack -min]]

@@ -18,7 +18,7 @@ unset_case_analysis [get_ports scan_en]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold {*}$hold_repair_options -hold_margin $hold_margin -setup_margin $route_setup_margin
 detailed_placement
 global_route -end_incremental
 set_case_analysis 0 [get_ports scan_en]

@@ -51,6 +51,15 @@ set clock_skew 35
 set cts_setup_margin 40
 set hold_margin 5
 
+# Pad only the ends that miss the hold margin, by the place and route
+# tool's own option where the tools folder gives it. The delay cells stay
+# barred, since their delay at SS is 2.4 times that at FF: on an east output
+# one of them took 64 ps of setup at SS for 23 ps of hold at FF.
+set hold_repair_options {}
+if {[file exists tools/layout.tcl]} {
+    source tools/layout.tcl
+}
+
 # routing
 set route_adjustment 0.25
 set route_setup_margin 10
@@ -66,3 +75,7 @@ foreach vt {L R SL} {
 # routed repair
 set eco_setup_margin 5
 set eco_hold_margin 5
+
+# Scan hops under the margin and this guard at FF get a delay cell.
+set scan_hop_guard 2.0
+set scan_hop_cell HB2xp67_ASAP7_75t_R

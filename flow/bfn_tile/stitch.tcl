@@ -31,7 +31,8 @@ dict for {net members} $groups {
         set x [expr {$x + [lindex $flop 0]}]
         set y [expr {$y + [lindex $flop 1]}]
     }
-    lappend centres [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}] $members]
+    set west [string match u_west.* [[lindex $members 0 2] getName]]
+    lappend centres [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}] $members $west]
 }
 
 # Order items upward or downward as a serpentine over bands of the given
@@ -103,6 +104,11 @@ proc chain_length {flops} {
 # the east half, so that both of its ends lie near the scan pins at the
 # south-centre. The band height is the one of a few row multiples that
 # gives the shortest chains.
+#
+# A strip that holds west registers runs north through its west groups alone
+# and back south through the others instead. The west registers are clocked
+# earlier than the rest, and each shift hop from one of them into another
+# group loses that much hold, so each chain makes one such hop at most.
 set by_x [lsort -real -index 0 $centres]
 set strips {}
 set strip {}
@@ -124,9 +130,15 @@ foreach rows {4 8 12 16 24} {
     set orders {}
     set total 0.0
     foreach strip $strips {
-        set half [expr {[llength $strip] / 2}]
-        set order [walk [concat [serpentine [lrange $strip 0 [expr {$half - 1}]] $band up] \
-                                [serpentine [lrange $strip $half end] $band down]]]
+        set west [lsearch -all -inline -index 3 $strip 1]
+        if {[llength $west]} {
+            set order [walk [concat [serpentine $west $band up] \
+                                    [serpentine [lsearch -all -inline -index 3 $strip 0] $band down]]]
+        } else {
+            set half [expr {[llength $strip] / 2}]
+            set order [walk [concat [serpentine [lrange $strip 0 [expr {$half - 1}]] $band up] \
+                                    [serpentine [lrange $strip $half end] $band down]]]
+        }
         lappend orders $order
         set total [expr {$total + [chain_length $order]}]
     }

@@ -12,7 +12,15 @@ proc check_parasitics {log} {
         error "parasitics: no driver counts in $log"
     }
     set drivers [sta::network_leaf_instance_count]
-    puts "parasitics: $unannotated drivers without wires and $partial in part, of $drivers cells"
+
+    # Leave out the spare cells' outputs, which stay open until a metal fix
+    # uses them.
+    set open 0
+    foreach pin [get_pins -quiet -of_objects [get_cells -quiet spare_g*] -filter "direction == output"] {
+        if {[get_nets -quiet -of_objects $pin] eq ""} { incr open }
+    }
+    set unannotated [expr {max(0, $unannotated - $open)}]
+    puts "parasitics: $unannotated drivers without wires and $partial in part, of $drivers cells, besides $open open spare outputs"
     if {$unannotated + $partial > $drivers / 1000} {
         error "parasitics: the SPEF does not fit the netlist, see $log"
     }

@@ -47,9 +47,44 @@ proc watch_choice {args} {
     if {[info commands ::at_mean_arrival] ne "" && [trace info execution ::at_mean_arrival] eq ""} {
         trace add execution ::at_mean_arrival leave note_choice
     }
+    if {[info commands ::reference_offsets] ne "" && [trace info execution ::reference_offsets] eq ""} {
+        trace add execution ::reference_offsets leave note_offsets
+    }
+}
+
+# Note the offsets of a named reference register from the mean, which the
+# copy then states as numbers.
+set offsets {}
+proc note_offsets {command code result operation} {
+    if {$code != 0} {
+        lappend ::faults "[lrange $command 0 1] failed: $result"
+        return
+    }
+    lappend ::offsets [lrange $command 1 end] $result
 }
 trace add execution source leave watch_choice
+
+# Note the reference that each port delay is given as well, since the
+# constraints may name their own register in place of the chosen one.
+array set used {}
+set mixed {}
+proc note_delay {command operation} {
+    set clock [lindex $command [expr {[lsearch -exact $command -clock] + 1}]]
+    set at [lsearch -exact $command -reference_pin]
+    if {$at < 0} return
+    set pin [get_full_name [lindex $command $at+1]]
+    if {![info exists ::used($clock)]} {
+        set ::used($clock) $pin
+    } elseif {$::used($clock) ne $pin && "$clock $pin" ni $::mixed} {
+        lappend ::mixed "$clock $pin"
+        lappend ::faults "the port delays of $clock count from $::used($clock) and from $pin"
+    }
+}
+trace add execution set_input_delay enter note_delay
+trace add execution set_output_delay enter note_delay
 set clocks [read_constraints $sdc]
+trace remove execution set_input_delay enter note_delay
+trace remove execution set_output_delay enter note_delay
 trace remove execution source leave watch_choice
 if {$clocks ne "propagated"} {
     error "handoff: the clocks of $layout are ideal, so there is no reference register"
@@ -60,6 +95,7 @@ if {[llength $faults]} {
 if {![array size chosen]} {
     error "handoff: $sdc never called at_mean_arrival"
 }
+array set chosen [array get used]
 foreach clock [lsort [array names chosen]] {
     puts "handoff-sdc: $clock reference $chosen($clock) at $corner"
 }
@@ -76,6 +112,13 @@ foreach line [split $text \n] {
         lappend lines "set_propagated_clock \[all_clocks\]"
         continue
     }
+    if {[regexp {^\s*source\s+\S*reference_offsets\.tcl\s*$} $line]} continue
+    if {[regexp {\[reference_offsets ([^\]]*)\]} $line -> arguments]} {
+        if {[llength $offsets] != 2} {
+            error "handoff: $sdc asks for reference offsets [expr {[llength $offsets] / 2}] times, not once"
+        }
+        set line [regsub {\[reference_offsets [^\]]*\]} $line "{[format {%.6f %.6f} {*}[lindex $offsets 1]]}"]
+    }
     foreach clock [array names chosen] {
         set pin $chosen($clock)
         set call "\[at_mean_arrival $clock\]"
@@ -88,7 +131,7 @@ foreach line [split $text \n] {
 # Refuse anything that still needs a file of the sign-off installation
 foreach line $lines {
     if {[regexp {^\s*#} $line]} continue
-    if {[regexp {\ysource\y|at_mean_arrival|mean_clock_arrival|clock_arrival::} $line]} {
+    if {[regexp {\ysource\y|at_mean_arrival|mean_clock_arrival|clock_arrival::|reference_offsets} $line]} {
         error "handoff: $sdc keeps '[string trim $line]' after the references are written out"
     }
 }
