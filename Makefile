@@ -326,9 +326,28 @@ check-flat-bad: check-parasitics
 
 # Hold cells of the routed top by source and load
 .PHONY: hold-cells hold-room hold-cell-table
+HOLD_CELLS_TILE ?= 1100
+HOLD_CELLS_TOP ?= 9310
+HOLD_CELLS_BLOCK ?= 18110
 hold-cells:
 	@mkdir -p $(CHECKS)
-	set -o pipefail; $(PYTHON) scripts/hold_cells.py "$(TOP_NETLIST)" --tile-netlist "$(TILE_NETLIST)" | tee $(CHECKS)/hold_cells.txt
+	@set -o pipefail; status=0; \
+	$(PYTHON) scripts/hold_cells.py "$(TILE_NETLIST)" --max-cells $(HOLD_CELLS_TILE) | tee $(CHECKS)/hold_cells_tile.txt \
+	  || status=1; \
+	tile=$$(sed -n 's/^Hold cells of bfn_tile: \([0-9]*\) .*/\1/p' $(CHECKS)/hold_cells_tile.txt); \
+	test -n "$$tile" || { echo "hold cells: no count of the tile"; exit 1; }; \
+	$(PYTHON) scripts/hold_cells.py "$(TOP_NETLIST)" --tile-netlist "$(TILE_NETLIST)" --max-cells $(HOLD_CELLS_TOP) \
+	  --tile-cells $$tile --max-block $(HOLD_CELLS_BLOCK) | tee $(CHECKS)/hold_cells.txt || status=1; \
+	exit $$status
+
+# Show that the count refuses a tile over a lower bar
+.PHONY: hold-cells-bad
+hold-cells-bad:
+	@if $(PYTHON) scripts/hold_cells.py "$(TILE_NETLIST)" --max-cells 900 > $(CHECKS)/hold_cells_bad.log 2>&1; then \
+	  echo "hold-cells-bad: the count passed 900 cells"; exit 1; \
+	else \
+	  grep "at most 900: FAIL" $(CHECKS)/hold_cells_bad.log && echo "hold-cells-bad: refused as expected"; \
+	fi
 
 # Hold and setup room of the top's register groups, with the worst and the
 # middle hold path of each class, on the top's routed repair stage at SS,
@@ -441,6 +460,22 @@ check-handoff-sdc:
 check-handoff-sdc-bad:
 	$(call expect_failure,handoff_sdc_far_reference,$(firstword $(wildcard $(HANDOFF_SDC)/bfn_tile_func_SS.sdc) $(HANDOFF_SDC)/bfn_tile_func.sdc),ANALYSIS_TIMER="$(ANALYSIS_TIMER)" $(PYTHON) scripts/check_handoff_sdc.py $(HANDOFF_SDC_ARGS) --file BAD --levels tile --modes func --corners SS --out $(CHECKS)/bad/handoff_sdc,hand-off [-0-9.]* ps)
 
+### pins of the hand-off views (scripts/lef_pins.py)
+
+# Hold the tile's and the block's abstracts to release 1.3's pins, pin
+# order and outlines, which tests/cases/pins_1_3_*.txt keep, and show that
+# the comparison refuses a tile pin moved by 0.1 um.
+.PHONY: check-pins check-pins-bad
+check-pins:
+	@status=0; \
+	$(PYTHON) scripts/lef_pins.py compare $(TILE_LEF) --table tests/cases/pins_1_3_bfn_tile.txt --label tile || status=1; \
+	$(PYTHON) scripts/lef_pins.py compare $(BLOCK_VIEWS)/hoya_bfn.lef --table tests/cases/pins_1_3_hoya_bfn.txt \
+	  --label block || status=1; \
+	exit $$status
+
+check-pins-bad:
+	$(call expect_failure,pins_moved,$(TILE_LEF),$(PYTHON) scripts/lef_pins.py compare BAD --table tests/cases/pins_1_3_bfn_tile.txt --label tile,pin west_data_i.5. differs)
+
 ### block views and their check (flow/hoya_bfn/views.tcl, scripts/check_views.py)
 
 # Write the block's abstract and its slow, typical and fast views from the
@@ -481,7 +516,7 @@ signoff:
 	signoff run signoff/bfn_tile.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/hoya_bfn.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k checks check-floorplan-final check-power check-ir check-flat block-views \
-	  check-views hold-cells handoff check-handoff-sdc || status=1; \
+	  check-views check-pins hold-cells handoff check-handoff-sdc || status=1; \
 	echo "signoff: own checks and sign-off runs done, status $$status"; \
 	exit $$status
 
@@ -543,3 +578,21 @@ TILE_SCAN_REPORT ?= $(BUILD)/bfn_tile/scan_chains.txt
 .PHONY: scan-table
 scan-table:
 	$(PYTHON) scripts/scan_table.py $(SCAN_REPORT) --tile-report $(TILE_SCAN_REPORT) --out doc/scan_chains.rst
+
+### spare cells (doc/spare_cells.rst)
+
+# Table of both levels' spare groups for the integration notes, from the
+# routed layouts and the groups that placement recorded.
+.PHONY: spare-table check-spares-bad
+spare-table:
+	$(PYTHON) scripts/spare_table.py --tile-def $(TILE_FINAL_DEF) --tile-record $(BUILD)/bfn_tile/reports/spares.txt \
+	  --top-def $(TOP_FINAL_DEF) --top-record $(BUILD)/hoya_bfn/reports/spares.txt --lef $(TILE_LEF) \
+	  --out doc/spare_cells.rst
+
+# Show that the size checks refuse a tile whose spares lost their prefix and
+# so count with the logic, and that the gating check refuses a spare flop on
+# the free-running clock.
+check-spares-bad:
+	$(call expect_failure,spares_renamed,$(TILE_DEF),$(PYTHON) scripts/check_utilization.py BAD --floorplan $(BUILD)/bfn_tile/floorplan.def,spare cells 0.00% of the cell area)
+	$(call expect_failure,spares_renamed,$(TILE_DEF),$(PYTHON) scripts/check_floorplan.py bfn_tile BAD --chains 4 --max-utilization 70,FAIL  spare cells 0.0 um2)
+	$(call expect_failure,spare_flop_ungated,$(TILE_NETLIST),$(PYTHON) scripts/check_gating.py BAD "$(TOP_NETLIST)",spare flops not on a leaf clock gate)

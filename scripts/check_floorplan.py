@@ -11,6 +11,10 @@ import sys
 
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 PLATFORM = os.path.join(FLOW_HOME, "platforms", "asap7")
+# Spare cells go by their name and are counted apart. Their area stays near
+# a hundredth of the function's cell area.
+SPARE = re.compile(r"^spare_g\d+_")
+SPARE_SHARE = (0.5, 1.5)
 
 failures = []
 passes = 0
@@ -118,11 +122,12 @@ def core_box(design):
     return x0, y0, x1, y1
 
 
-def cell_area(design, sizes, skip):
+def cell_area(design, sizes, skip, spares=False):
+    """Area of the function's cells, or of the spares alone"""
     total = 0.0
     missing = set()
     for name, (master, _) in design["components"].items():
-        if re.match(skip, master):
+        if re.match(skip, master) or bool(SPARE.match(name)) != spares:
             continue
         if master not in sizes:
             missing.add(master)
@@ -223,9 +228,13 @@ def check_tile(args, design, sizes):
     area, missing = cell_area(design, sizes, r"^(TAPCELL|FILLER|DECAP)")
     check(not missing, f"every master has a size ({len(missing)} missing)")
     utilization = area / (width * height)
+    spare_area, _ = cell_area(design, sizes, r"^(TAPCELL|FILLER|DECAP)", spares=True)
+    spare_utilization = spare_area / (width * height)
     ceiling = args.max_utilization / 100
-    check(0.50 <= utilization <= ceiling,
-          f"placed cell utilization {100 * utilization:.1f}% within 50 to {args.max_utilization:.0f}% (52% at the floorplan)")
+    check(0.50 <= utilization and utilization + spare_utilization <= ceiling,
+          f"placed cell utilization {100 * utilization:.1f}% without spares, {100 * spare_utilization:.2f}% of spares "
+          f"beside, within 50 to {args.max_utilization:.0f}% (52% at the floorplan)")
+    check_spares(area, spare_area)
     rules = {"west_data_i": "west", "west_valid_i": "west", "east_data_o": "east", "east_valid_o": "east",
              "ctrl_i": "south", "core_clk": "south", "core_rst_n": "south", "err_o": "south",
              "scan_en": "south", "scan_in": "south", "scan_out": "south",
@@ -280,13 +289,26 @@ def check_top(args, design, sizes, pin_edges):
              "ring_data_o": "south", "core_clk": "south", "core_rst_n": "south", "scan_en": "south",
              "scan_in": "south", "scan_out": "south"}
     check_pins(design, rules, "M7")
+    area, missing = cell_area(design, sizes, r"^(TAPCELL|FILLER|DECAP|bfn_tile$|fakeregfile)")
+    check(not missing, f"every master has a size ({len(missing)} missing)")
+    spare_area, _ = cell_area(design, sizes, r"^(TAPCELL|FILLER|DECAP)", spares=True)
+    check_spares(area, spare_area)
     check_scan(design, args.chains)
+
+
+def check_spares(area, spare_area):
+    share = 100 * spare_area / area if area else 0.0
+    low, high = SPARE_SHARE
+    check(low <= share <= high, f"spare cells {spare_area:.1f} um2, {share:.2f}% of the cell area "
+          f"({area:.1f} um2 without them), within {low} to {high}%")
 
 
 def check_scan(design, chains):
     plain = [name for name, (master, _) in design["components"].items() if re.match(r"^DFF", master)]
     scan = [name for name, (master, _) in design["components"].items() if re.match(r"^SDF", master)]
-    check(not plain and scan, f"every flop is a scan flop ({len(scan)} scan, {len(plain)} plain)")
+    spares = sum(1 for name in scan if SPARE.match(name))
+    check(not plain and scan, f"every flop is a scan flop ({len(scan) - spares} scan and {spares} spare, "
+          f"{len(plain)} plain)")
     if chains is not None:
         # A stitched chain has a loaded scan input and a scan output driven by a cell other than a tie
         loaded = driven = 0

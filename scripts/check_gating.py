@@ -26,6 +26,11 @@ def level_figures(path, directions):
 
     flops = 0
     latches = 0
+    # Spare flops stay out of the share. Each must hang on a leaf gate, which
+    # in the tile lies below the root gate.
+    spare_depth = 2 if module.name == TILE else 1
+    spares = 0
+    spare_faults = []
     depth_count = {}
     roots = {}
     ungated = []
@@ -34,7 +39,8 @@ def level_figures(path, directions):
             latches += 1
         if not netlist.FLOP.match(master):
             continue
-        flops += 1
+        spare = bool(netlist.SPARE.match(name))
+        flops += not spare
         clock = pins.get("CLK")
         if not clock or clock[0].startswith("'"):
             problems.append(f"{name} ({master}) has no clock")
@@ -45,6 +51,11 @@ def level_figures(path, directions):
             continue
         if root not in CLOCK_PORTS:
             problems.append(f"{name}: clock from port {root}")
+            continue
+        if spare:
+            spares += 1
+            if gates < spare_depth:
+                spare_faults.append(f"{name} behind {gates} gate(s), not a leaf gate")
             continue
         depth_count[gates] = depth_count.get(gates, 0) + 1
         if gates == 0:
@@ -67,7 +78,7 @@ def level_figures(path, directions):
     tiles = sum(1 for _, master, _ in module.instances if master == TILE)
     return {"name": module.name, "flops": flops, "gated": gated, "below_root": below_root, "latches": latches,
             "depths": depth_count, "roots": roots, "problems": problems, "tiles": tiles,
-            "ungated": ungated}
+            "ungated": ungated, "spares": spares, "spare_faults": spare_faults}
 
 
 def report(figures):
@@ -84,6 +95,9 @@ def report(figures):
         groups[group] = groups.get(group, 0) + 1
     for group, count in sorted(groups.items())[:20]:
         print(f"  ungated: {count:4d} x {group}")
+    print(f"  {figures['spares']} spare flops apart, {figures['spares'] - len(figures['spare_faults'])} on a leaf gate")
+    for fault in figures["spare_faults"][:10]:
+        print(f"  spare: {fault}")
     if figures["latches"]:
         print(f"  {figures['latches']} latches, not counted")
     for problem in figures["problems"][:20]:
@@ -123,6 +137,8 @@ def main():
             failures.append(f"{figures['name']}: {len(figures['problems'])} flops with an untraced clock")
         if figures["flops"] == 0:
             failures.append(f"{figures['name']}: no flops found")
+        if figures["spare_faults"]:
+            failures.append(f"{figures['name']}: {len(figures['spare_faults'])} spare flops not on a leaf clock gate")
     block_flops = TILE_COUNT * tile["flops"] + top["flops"]
     block_gated = TILE_COUNT * tile["gated"] + top["gated"]
     block_share = block_gated / block_flops if block_flops else 0.0

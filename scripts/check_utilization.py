@@ -17,6 +17,9 @@ MACROS = (TILE, "fakeregfile_64x64")
 TILE_TARGET = 0.52
 TOLERANCE = 0.01
 CEILING = 0.70
+# Spare cells are placed with the logic and counted apart. Their area, over
+# the function's cell area, stays near a hundredth at every placed stage.
+SPARE_SHARE = (0.005, 0.015)
 
 
 def read_def(path):
@@ -67,7 +70,7 @@ def utilization(path, stage, sizes, failures):
             raise netlist.NetlistError(f"no size for site {site}")
         site_width, site_height = sites[site]
         row_area += count_x * count_y * site_width * site_height
-    area = {"logic": 0.0, "physical": 0.0, "macro": 0.0}
+    area = {"logic": 0.0, "spare": 0.0, "physical": 0.0, "macro": 0.0}
     missing = set()
     unplaced = 0
     for instance, master, status, location in components:
@@ -82,22 +85,30 @@ def utilization(path, stage, sizes, failures):
             continue
         if status is None:
             unplaced += 1
-        area["physical" if netlist.PHYSICAL.match(master) else "logic"] += width * height
+        if netlist.PHYSICAL.match(master):
+            area["physical"] += width * height
+        elif netlist.SPARE.match(instance.replace("\\", "")):
+            area["spare"] += width * height
+        else:
+            area["logic"] += width * height
     if missing:
         failures.append(f"{path}: no size for {', '.join(sorted(missing))}")
     if stage == "layout" and unplaced:
         failures.append(f"{path}: {unplaced} cells not placed")
     share = area["logic"] / row_area
+    spare_share = area["spare"] / row_area
     left = min(row[1] for row in rows)
     bottom = min(row[2] for row in rows)
     right = max(row[1] + row[3] * sites[row[0]][0] for row in rows)
     top = max(row[2] + row[4] * sites[row[0]][1] for row in rows)
     core_area = (right - left) * (top - bottom)
     print(f"{name} at the {stage}: {len(rows)} rows of {row_area:.1f} um2, cells {area['logic']:.1f} um2, "
-          f"taps {area['physical']:.1f} um2, macros {area['macro']:.1f} um2 outside the rows")
-    print(f"  {100 * share:.2f}% of the rows, {100 * (area['logic'] + area['physical']) / row_area:.2f}% with taps; "
+          f"spares {area['spare']:.1f} um2, taps {area['physical']:.1f} um2, macros {area['macro']:.1f} um2 "
+          f"outside the rows")
+    print(f"  {100 * share:.2f}% of the rows without spares, spares {100 * spare_share:.2f}% beside, "
+          f"{100 * (area['logic'] + area['spare'] + area['physical']) / row_area:.2f}% with spares and taps; "
           f"core {core_area:.1f} um2, {100 * (area['logic'] + area['macro']) / core_area:.2f}% with macros")
-    return name, share, row_area
+    return name, share, row_area, area
 
 
 def main():
@@ -110,9 +121,9 @@ def main():
     failures = []
     try:
         sizes, _ = netlist.read_lef(netlist.CELL_LEFS + [netlist.RAM_LEF] + args.lef)
-        name, share, row_area = utilization(args.def_file, "layout", sizes, failures)
+        name, share, row_area, area = utilization(args.def_file, "layout", sizes, failures)
         if args.floorplan:
-            plan_name, plan_share, plan_area = utilization(args.floorplan, "floorplan", sizes, failures)
+            plan_name, plan_share, plan_area, _ = utilization(args.floorplan, "floorplan", sizes, failures)
     except netlist.NetlistError as error:
         netlist.fail(str(error))
 
@@ -123,7 +134,9 @@ def main():
         if abs(plan_area - row_area) > 0.001 * plan_area:
             failures.append(f"rows cover {row_area:.1f} um2, the floorplan's {plan_area:.1f} um2")
         if name == TILE:
-            netlist.figure("utilization_pct_tile_floorplan", f"{100 * plan_share:.2f}", f"target {100 * TILE_TARGET:.0f}")
+            netlist.figure("utilization_pct_tile_floorplan", f"{100 * plan_share:.2f}",
+                           f"target {100 * TILE_TARGET:.0f}, without spares, which the placed rows add "
+                           f"{100 * area['spare'] / row_area:.2f}% to")
             if abs(plan_share - TILE_TARGET) > TOLERANCE:
                 failures.append(f"tile utilization at the floorplan {100 * plan_share:.2f}%, "
                                 f"not within {100 * TOLERANCE:.0f} point of {100 * TILE_TARGET:.0f}%")
@@ -131,9 +144,17 @@ def main():
             netlist.figure("utilization_pct_top_floorplan", f"{100 * plan_share:.2f}")
     elif name == TILE:
         failures.append("no floorplan DEF given, so the tile's target is not checked")
-    netlist.figure(f"utilization_pct_{level}", f"{100 * share:.2f}", f"ceiling {100 * CEILING:.0f}")
-    if share > CEILING:
-        failures.append(f"{name} utilization {100 * share:.2f}% over {100 * CEILING:.0f}%")
+    netlist.figure(f"utilization_pct_{level}", f"{100 * share:.2f}", f"without spares, ceiling {100 * CEILING:.0f}")
+    spare_share = area["spare"] / row_area
+    spare_of_cells = area["spare"] / area["logic"] if area["logic"] else 0.0
+    netlist.figure(f"spare_utilization_pct_{level}", f"{100 * spare_share:.2f}",
+                   f"{area['spare']:.1f} um2, {100 * spare_of_cells:.2f}% of the cell area")
+    if share + spare_share > CEILING:
+        failures.append(f"{name} utilization {100 * (share + spare_share):.2f}% with spares over {100 * CEILING:.0f}%")
+    low, high = SPARE_SHARE
+    if not low <= spare_of_cells <= high:
+        failures.append(f"{name} spare cells {100 * spare_of_cells:.2f}% of the cell area, "
+                        f"not within {100 * low:.1f} to {100 * high:.1f}%")
     if name == TILE and share < TILE_TARGET - TOLERANCE:
         failures.append(f"{name} utilization {100 * share:.2f}% under the target, so the outline is too large")
     for failure in failures:

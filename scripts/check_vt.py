@@ -18,8 +18,12 @@ def count(path):
     module = netlist.level_module(netlist.read_netlist(path), path)
     counts = {label: 0 for _, label in FLAVOURS}
     unknown = {}
-    for _, master, _ in module.instances:
+    spares = 0
+    for name, master, _ in module.instances:
         if master in MACROS or netlist.PHYSICAL.match(master):
+            continue
+        if netlist.SPARE.match(name):
+            spares += 1
             continue
         for suffix, label in FLAVOURS:
             if master.endswith(suffix):
@@ -27,7 +31,7 @@ def count(path):
                 break
         else:
             unknown[master] = unknown.get(master, 0) + 1
-    return module.name, counts, unknown
+    return module.name, counts, unknown, spares
 
 
 def main():
@@ -43,7 +47,7 @@ def main():
 
     failures = []
     block = {label: 0 for _, label in FLAVOURS}
-    for name, counts, unknown in levels:
+    for name, counts, unknown, spares in levels:
         total = sum(counts.values())
         if unknown:
             failures.append(f"{name}: cells of no known flavour: {', '.join(sorted(unknown))}")
@@ -54,7 +58,7 @@ def main():
         for label in counts:
             block[label] += weight * counts[label]
         shares = ", ".join(f"{label} {counts[label]} ({100 * counts[label] / total:.1f}%)" for label in counts)
-        print(f"{name}: {total} cells, {shares}")
+        print(f"{name}: {total} cells, {shares}; {spares} spare cells apart")
         share = counts["SLVT"] / total
         netlist.figure(f"slvt_cells_pct_{'tile' if name == TILE else 'top'}", f"{100 * share:.2f}",
                        f"limit {100 * LIMIT:.0f}")

@@ -19,6 +19,8 @@ PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP|ENDCAP)")
 FLOP = re.compile(r"^(DFF|SDF)")
 SCAN_FLOP = re.compile(r"^SDF")
 GATE = re.compile(r"^ICG")
+# spare cells, by instance name, counted apart from the function's cells
+SPARE = re.compile(r"^spare_g\d+_")
 # single-input cells that a clock or a chain passes through
 BUFFER = re.compile(r"^(BUF|HB\d|CKBUF)")
 INVERTER = re.compile(r"^(INV|CKINV)")

@@ -165,6 +165,10 @@ set north_rows [expr {max($least_north_gap, $north_area / $band_density / $tiles
 set west_width [snap [expr {$core_margin + $west_rows + $halo_x}] $x_grid]
 set east_width [snap [expr {$core_margin + $east_rows + $halo_x}] $x_grid]
 set south_height [snap [expr {$core_margin + $south_rows + $halo_y}] $y_grid]
+if {$held_south_height ne ""} {
+    puts [format "floorplan: south band held at %.3f um, %.3f um at the band density" $held_south_height $south_height]
+    set south_height $held_south_height
+}
 set north_gap [snap [expr {$north_rows + 2 * $halo_y}] $row_height]
 
 set die_width [snap [expr {$west_width + $tiles_span + $east_width}] $x_grid]

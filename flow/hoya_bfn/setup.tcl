@@ -48,6 +48,11 @@ set least_north_gap 4.0
 set core_margin 1.08
 set tap_distance 25
 
+# Hold the south band at the height of the released outline, so that the
+# block's abstract keeps its size and pins. The capture's cells fit there
+# at a slightly higher density than the band's own.
+set held_south_height 12.672
+
 # placement
 set place_density 0.55
 
