@@ -11,21 +11,18 @@ design itself is in the specification (*Hoya-BFN specification*), and the
 block's power and static drop are in the power guide (*Hoya-BFN power and
 static drop*).
 
-Sizes, pin positions, chain lengths and timing figures below come from the
-signed-off layouts, and the tables of such figures name their run in their
-titles: run record 011 for release 1.0, whose tile, floorplan and pins
-release 1.3 keeps, run record 020 for the top of release 1.2, and run
-record 023 for the top of release 1.3, the ECO on it.
-They change when the block is laid out again.
+Sizes, pin positions, chain lengths and timing figures below come from
+signed-off layouts, and each table of such figures names its run in its
+title. Run record 011 is the layout of release 1.0, whose outlines and pins
+later releases keep. Run records 015 to 020 come from releases 1.1 and 1.2,
+and run record 023 from release 1.3. Release 2.0 is laid out afresh, so
+these figures stand only until its own sign-off run replaces them.
 
 Hand-off views
 ==============
 
-``make eco-handoff`` collects the views of release 1.3 into
-``build/handoff_eco/``: the tile's, which are release 1.2's, and the
-views of the ECO's top. ``make handoff`` still collects release 1.2's
-frozen top into ``build/handoff/``. ``make signoff`` rebuilds both levels
-and the ECO from the RTL first.
+``make handoff`` collects the views of both levels into ``build/handoff/``.
+``make signoff`` rebuilds both levels from the RTL first.
 
 .. list-table::
    :header-rows: 1
@@ -63,9 +60,10 @@ and the ECO from the RTL first.
    * - ``bfn_tile/bfn_tile_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - Tile timing views, one corner each, written without a driving cell on
        the clock port
-   * - ``bfn_tile/bfn_tile_func_SS.sdc`` to ``bfn_tile_shift_FF.sdc``
+   * - ``bfn_tile/bfn_tile_func.sdc``, ``bfn_tile_shift.sdc``
      - Tile constraints with the tile's own partition budgets, one file for
-       each mode and corner
+       each mode, because they name the same reference register at every
+       corner
 
 ``make block-views`` writes the block's abstract and timing views from the
 routed block alone, ``make handoff-sdc`` writes the constraints (see
@@ -156,7 +154,9 @@ stages read, find that reference while they are read. They source the
 procedure ``at_mean_arrival`` of the sign-off installation, which returns
 the clock pin of the register whose clock arrival is nearest the mean
 arrival of all the clock's registers. The flow keeps these constraints as
-they are.
+they are. At the tile the constraints name the reference register
+themselves, so that every session of the tile counts from the same register
+(specification, section Reference of the tile's budgets).
 
 ``make handoff-sdc`` reads each level's routed DEF and extracted SPEF in one
 session for each corner, reads the flow's constraints of each mode and notes
@@ -170,13 +170,14 @@ of the flow's constraints. The files are written into
 ``build/checks/handoff_sdc/``, and ``make handoff`` copies them into the
 hand-off folder.
 
-The register nearest the mean is a different one at each corner, at both
-levels and for both clocks of the block, so each mode has one file for each
+At the block the register nearest the mean is a different one at each
+corner, for both clocks, so each of the block's modes has one file for each
 corner (``hoya_bfn_func_SS.sdc`` and so on). Read the file of the corner
 that you time, one corner in each session. Both modes name the same
-registers.
+registers. Before release 2.0 the tile's references also differed between
+corners.
 
-.. list-table:: Reference registers of the hand-off constraints (tile: run record 015, block: run record 023)
+.. list-table:: Reference registers of the hand-off constraints before release 2.0 (tile: run record 015, block: run record 023)
    :header-rows: 1
    :widths: 14 12 25 25 24
 
@@ -228,12 +229,8 @@ takes the late arrival for setup and the early one for hold, without that
 credit. On the same layout, parasitics and constraints at SS, OpenSTA gives
 the outputs 7 to 26 ps more slack than the flow's timer at the tile and 7 to
 37 ps more at the block, and the inputs from 0.3 ps less to 22 ps more (run
-record 015, sessions run by hand). In the flow's timer 73 of the tile's
-outputs miss the tile's partition budget at SS, by up to 14.2 ps at
-``east_data_o[761]``, where the tile's sign-off gives its worst output
-+14.6 ps. The block's ports pass in both timers. Find out which way your
-timer counts before you compare its port slacks with the block's own
-figures.
+record 015, sessions run by hand). Find out which way your timer counts
+before you compare its port slacks with the block's own figures.
 
 ``make check-handoff-sdc`` times both levels at SS and FF in both modes, on
 the routed DEF and its SPEF, once under the hand-off constraints and once
@@ -417,12 +414,10 @@ of the functional mode are these, in ps.
      - 5.4
 
 In the shift mode every setup slack is above 5.5 ns, and the hold slacks are
-those of the functional mode. Against release 1.2 the top's own setup and
-the setup out of the tiles fell from 129.9 and 125.4 ps to 60.0 and 38.7
-ps at SS, on the first-error capture's paths: the core reset into the
-capture, and a tile's ``err_o`` into the enable of the delay's clock
-gates. Hold into the east ports fell from 21.7 to 17.9 ps at FF. Every
-other class is within 0.5 ps of release 1.2.
+those of the functional mode. On the layout of release 1.3 the worst setup
+inside the top and out of the tiles lay on the first-error capture's paths:
+the core reset into the capture, and a tile's ``err_o`` into the enable of
+the delay's clock gate.
 
 Pins and placement
 ==================
@@ -502,6 +497,14 @@ From west to east the south edge holds the following groups.
 
 Each control bit stands within 5 um of the tile pin that it feeds, and the
 staging and scan pins of a tile stand under the tile's centre.
+
+Spare cells
+-----------
+
+The tile and the top carry groups of spare cells for metal-only fixes, as
+the specification describes (section Spare cells). Their inputs are tied and
+their outputs open by design. The table of groups, with each group's cells
+and place, is in ``doc/spare_cells.rst``.
 
 Power
 =====
@@ -609,23 +612,25 @@ change from the reference edge on, and outputs change no earlier than it.
      - held at 1
 
 The hand-off constraints name the register nearest the mean arrival at the
-top's 7,370 registers, measured with the tiles as cells. The flow's own
-constraints, read in flat timing, measure the mean over all 59,762
+top's own registers, measured with the tiles as cells. The flow's own
+constraints, read in flat timing, measure the mean over all the block's
 registers, those of the tiles included. The top's trunk delivers the tiles'
 clock so that their registers arrive with the mean of the top's registers,
 within a few ps at every corner, so the flat reference lies close to the
 block's own.
 
-Not every register of the top sits on that mean. The west registers run
-about 11 ps ahead at FF and the control bus's cross registers about 18 ps,
-so that a port bit needs less hold delay. The east registers are clocked
-from tile 7's branch of the trunk and the staging SRAMs from their own
-tile's branch, 57 ps ahead at FF. The specification's section Clock plan
-gives each group and its offsets at SS, TT and FF. Every port register
-stays within 44.4 ps of the mean at every corner, and the port budgets
-still count from that mean, so you time the block as before.
+Not every register of the top sits on that mean. The west registers and
+the control bus's cross registers run ahead, by a goal of 15 ps at FF, so
+that a port bit needs less hold delay. The east registers are clocked from
+tile 7's branch of the trunk and the staging SRAMs from their own tile's
+branch, at least 70 ps ahead at SS. Inside each tile the west registers run
+ahead of the tile's other registers as well. The specification's sections
+Clock plan and Reference of the tile's budgets give each group and its
+bounds. Every port register stays within 44.4 ps of the mean at every
+corner, and the port budgets still count from that mean, so you time the
+block as before.
 
-.. list-table:: Mean clock arrival of core_clk at the registers, flat timing (run record 019)
+.. list-table:: Mean clock arrival of core_clk at the registers, flat timing, release 1.2 (run record 019)
    :header-rows: 1
    :widths: 12 22 22 22 22
 
@@ -703,17 +708,18 @@ Shift
 
 To shift, hold ``scan_en`` at 1 and run ``core_clk`` and ``ring_clk`` at
 10 ns each. Chains 0 to 31 shift on ``core_clk`` and chain 32 on
-``ring_clk``. The longest chain is filled in 1,882 cycles, which is 18.82 us.
+``ring_clk``. The longest chain, of about 1,880 flops, is filled in as many
+cycles, about 18.8 us.
 In the shift mode every data and scan port has a budget of 4 ns against the
 mean clock arrival. The shift does not depend on the resets, because every
 register resets synchronously through its data input.
 
 ``scan_en`` drives the scan enable of every flop and the test enable of every
 clock gate. A gate passes the clock whenever its test enable is 1, whatever
-its functional enable, so in the shift every gated clock runs. The netlists
-confirm that all 1,021 gates of the top and all 820 gates of each tile take
-their test enable from ``scan_en``, through buffers only. No gate has its
-test enable tied.
+its functional enable, so in the shift every gated clock runs. Every gate
+of the top and of the tile takes its test enable from ``scan_en``, through
+buffers only, and no gate has its test enable tied. In the netlists of
+release 1.3 these were 1,021 gates in the top and 820 in each tile.
 
 The block has no pull-down or tie on ``scan_en``. You must drive it to 0
 throughout the functional mode, for example from the chip's test-mode
@@ -785,12 +791,13 @@ The following hold state and are on no chain.
      - 64 rows of 64 bits each, with the registered read output. Neither is
        controlled or observed by scan.
    * - Clock gate latches (``ICG*``)
-     - 7,581
-     - 1,021 in the top and 820 in each tile. Each latch is open while its
-       clock is low and follows its enable or ``scan_en``, so it needs no
-       load.
+     - 7,581 in release 1.3
+     - 1,021 in the top and 820 in each tile in release 1.3. Each latch is
+       open while its clock is low and follows its enable or ``scan_en``, so
+       it needs no load.
 
-The netlists hold no other latch, no plain flop and no tie cell. The nets that
+The netlists hold no other latch and no plain flop, and their only tie cells
+are those of the spare cells (see `Spare cells`_). The nets that
 end at an SRAM's pins (write data from the tile's write register, rows, mask
 and enables from the top's staging stages, and the SRAM clocks) are observed
 by no flop. Scan therefore tests the logic in front of the SRAM only up to

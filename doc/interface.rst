@@ -185,9 +185,9 @@ A tile budget is the designers' own, derived in the specification. For an
 input it is the latest and earliest arrival after the clock edge at the
 sending register, and for an output the latest time at the pin and the
 earliest change after the clock edge at the tile's register. Both edges are
-taken as the mean clock arrival at the registers, with the tile's own
-insertion included. In ``shift`` every port gets 4 ns, with the same 20 ps
-for hold.
+taken as the clock arrival at the reference register that the tile's
+constraints name, so the tile's own insertion is included. In ``shift``
+every port gets 4 ns, with the same 20 ps for hold.
 
 .. list-table::
    :header-rows: 1
@@ -633,11 +633,6 @@ report:
 
 * an insertion onto an output that still holds a valid word after removal
 * a write mask bit on an output whose word is a bubble after the exchange
-
-Release 1.2 differs in this section. It has no capture, its ``sr[15:10]``
-are reserved (read as 0 and ignored on update), and ``sr[23:16]`` reads the
-sticky flags, which reach it one core cycle earlier, because no status
-register stands between the flags and the synchronizers.
 
 
 Scan

@@ -15,11 +15,11 @@ block's supply and check it against the targets of the specification
 
 Every table is generated from the results of the project's own checks and
 sign-off runs on one layout, and its title names the run that made it. The
-tables of release 1.3 come from run record 023, on the ECO's top and the
-tile (``make eco-power-tables``). The
-runs are listed in `Runs`_. A figure that rests on the staging SRAM's view
-is marked as an estimate, because that view is a typical one only (see
-`Staging SRAMs`_).
+runs are listed in `Runs`_. The tables in this guide are those of release
+1.3's layout (run record 023), and are written again by ``make power-tables``
+(see `Regenerating the tables`_) once release 2.0's layout has been checked.
+A figure that rests on the staging SRAM's view is marked as an estimate,
+because that view is a typical one only (see `Staging SRAMs`_).
 
 Targets
 =======

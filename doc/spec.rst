@@ -18,9 +18,10 @@ slot of its own SRAM, and a later step releases it into the stream again. A
 schedule error, such as an insertion onto an output that still holds a valid
 word, is reported on an error flag, and the block does not repair it.
 
-This document describes the design, its floorplan, clocks and budgets. The
-ports, register fields and the outcome of every collision are specified in
-the interface document (``doc/interface.rst``).
+This document describes the design of release 2.0, its floorplan, clocks and
+budgets. The ports, register fields and the outcome of every collision are
+specified in the interface document (``doc/interface.rst``), and what each
+release changed is in the release notes (``doc/release.rst``).
 
 
 Levels and names
@@ -102,6 +103,10 @@ The top contains the tiles and the following units.
    * - ``bfn_config_ring``
      - south-west corner
      - Configuration ring on ``ring_clk``, with its crossings to ``core_clk``
+   * - ``bfn_err_flags``
+     - south band
+     - Sticky error flags, alignment delay lines, first-error capture and
+       the status register that the ring reads
    * - ``bfn_clock_gate``, ``bfn_sync``
      - everywhere
      - Wrappers of ``ICGx1_ASAP7_75t_L`` and of the two-flop synchronizer
@@ -140,11 +145,11 @@ view is typical only. Every figure that rests on that view is an estimate.
 The two clocks meet only in the ring. Each configuration bit crosses into
 ``core_clk`` through its own two-flop synchronizer in ``bfn_config_ring``,
 and each bit of the error status crosses back into ``ring_clk`` the same
-way. Both mode SDCs bound the wire into each synchronizer's first stage to
-one core period and cut its hold. Release 1.3 adds the ``err_mode`` bit's
-synchronizer ``u_err_first_sync`` to that list, and the status that crosses
-into the ring comes from the status register in ``bfn_err_flags``. In
-release 1.2 it came from the sticky flags directly.
+way. The ring holds ``err_mode`` as one bit (``err_first_q``), which crosses
+through ``u_err_first_sync`` like the other settings, and the status that
+crosses into the ring comes from the status register in ``bfn_err_flags``.
+Both mode SDCs bound the wire into each synchronizer's first stage to one
+core period and cut its hold.
 
 
 Pipeline
@@ -176,10 +181,8 @@ valid bit beside its 4 data bits, and an invalid word is a bubble.
 Tile k reports a schedule error of wave e on ``err_o`` from e+2k+2, and the
 top samples it at e+2k+3 into the sticky flags and into the first stage of
 an alignment delay of 2(7-k) cycles. Every report of wave e therefore stands
-in one aligned vector from e+16, the first-error capture takes it at e+17
-and the status register that the ring reads at e+18. Release 1.2 has neither
-the delay, the capture nor the status register, and its ring reads the
-flags one cycle earlier.
+in one aligned vector from e+16. The first-error capture takes it at e+17,
+and the status register that the ring reads takes it at e+18.
 
 A word that is not parked or staged therefore crosses the block in 18 cycles,
 against the limit of 19. The tile does not register its control. The
@@ -362,16 +365,16 @@ synchronized reset is ORed into the enable of every gate behind which a
 register resets, because a synchronous reset reaches a register only when its
 clock runs. At least 95% of the flops sit behind a gate.
 
-Release 1.3 adds three gates in ``bfn_err_flags``. The alignment delay's
-gate opens while any delay bit or any report of tiles 0 to 6 is 1, or on
-reset, since a delay of zeros holds its value. The capture and its 4-bit
-hold-off counter share a gate that opens on a capture, on a clear, on reset
-and while the hold-off counts. The status register's gate opens when its
-next value differs from the present one, or on reset. The three gates take
-their clock from an ungated leaf net of the top's register tree in the
-south-west corner, never from below a gate of ``bfn_ctrl_bus``, whose
-enables close while the sequencer holds settings. The ring's ``err_mode``
-bit loads with the other settings, behind the settings gate.
+Besides the sticky flags' gate, ``bfn_err_flags`` has three gates for the
+capture. The alignment delay's gate opens while any delay bit or any report
+of tiles 0 to 6 is 1, or on reset, since a delay of zeros holds its value.
+The capture and its 4-bit hold-off counter share a gate that opens on a
+capture, on a clear, on reset and while the hold-off counts. The status
+register's gate opens when its next value differs from the present one, or
+on reset. These gates take their clock from the top's register tree
+directly, never from below a gate of ``bfn_ctrl_bus``, whose enables close
+while the sequencer holds settings. The ring's ``err_mode`` bit loads with
+the other settings, behind the settings gate.
 
 
 Resets
@@ -384,10 +387,11 @@ synchronously, because the kit's scan flops have no asynchronous reset. The
 tile's ``core_rst_n`` is the top's synchronized core reset.
 
 A core reset clears every valid bit (boundary and park), the control-bus
-registers, the staging control, the tile's read mask and error registers, and
-the sticky error flags. It leaves data, park data and SRAM contents as they
-are. A ring reset returns the ring's shift register and configuration to their
-reset values. Each reset leaves the other domain running.
+registers, the staging control, the tile's read mask and error registers,
+the sticky error flags, the alignment delay, the capture and the status
+register. It leaves data, park data and SRAM contents as they are. A ring
+reset returns the ring's shift register and configuration to their reset
+values. Each reset leaves the other domain running.
 
 Each reset must be held low for at least 4 cycles of its own clock, which
 gives 2 cycles to the synchronizer and 2 more for every register to see the
@@ -404,8 +408,9 @@ Scan
 ====
 
 Every flop is a scan flop, and the scan ports shift at 10 ns with ``scan_en``
-high. The tile has 4 chains of 1,626 to 1,649 flops (6,549 flops at D = 3).
-The block has 33 chains.
+high. The tile has 4 chains of about 1,640 flops, which hold its 6,549
+function flops at D = 3 and its spare flops (see `Spare cells`_). The block
+has 33 chains.
 
 .. list-table::
    :header-rows: 1
@@ -414,12 +419,13 @@ The block has 33 chains.
    * - Block chain
      - Content, from ``scan_in`` to ``scan_out``
    * - c = 0 to 31
-     - chain (c mod 4) of tile (c div 4), then a segment of about 220 top
+     - chain (c mod 4) of tile (c div 4), then a segment of about 230 top
        flops on ``core_clk``
    * - 32
-     - the flops of the ring domain, on ``ring_clk``
+     - the 61 flops of the ring domain, ``err_mode``'s included, on
+       ``ring_clk``
 
-A block chain on ``core_clk`` is therefore about 1,866 flops long. The plan put
+A block chain on ``core_clk`` is therefore about 1,870 flops long. The plan put
 the top segment ahead of the tile's chain. The tile's chain now comes first,
 because ``scan_in[4k+j]`` then stays wired straight to tile k's ``scan_in[j]``
 as in the RTL, and equivalence can compare every input of the hardened tiles.
@@ -429,14 +435,9 @@ flop's QN feeds the next scan input. A bit shifted in arrives at ``scan_out``
 complemented once for every flop on the chain, so the scan shift simulation
 predicts each chain's output from the parity of its length. The RTL ties the
 scan outputs low, and the chains are stitched by location after the first
-global placement.
-
-Release 1.3 adds 78 core flops and one ring flop. The core flops enter block
-chain 4 between its first two sticky flags, in a nearest-neighbour order,
-with each synchronizer's first stage directly ahead of its second, so chain
-4 holds 1,943 flops. The ring's ``err_mode`` flop enters chain 32 ahead of
-the nearest settings flop, for 61 flops. Release 1.2's chains 4 and 32 hold
-1,865 and 60.
+global placement, the first-error capture's 78 core flops with the rest.
+Each synchronizer's first stage is stitched directly ahead of its second, so
+that it feeds nothing else and no chain ends on it.
 
 
 RTL style
@@ -478,7 +479,8 @@ Tile outline
 
 The tile is wire-bound, so it is sized for 52% utilization and drawn as a
 rectangle 2.5 times as tall as wide, with its long edges west and east. The
-cell area counts every flop at the size of the scan flop that replaces it.
+cell area counts every flop at the size of the scan flop that replaces it,
+and leaves out the spare cells (see `Spare cells`_).
 
 .. math::
 
@@ -575,18 +577,49 @@ units' cells at 40% density before buffering, clock tree and hold repair.
      - about 2.1 um at a tile width of about 54.05 um
 
 The routed block is 490.752 x 183.330 um, with tiles of 55.404 x 135.270 um
-at a pitch of 57.456 um (channels of 2.052 um) and edge columns of 16.416 um. The top has no core margin. The south band holds the control-bus
-registers of tile k under tile k, and the ring sits in the south-west corner.
+at a pitch of 57.456 um (channels of 2.052 um) and edge columns of
+16.416 um. The top has no core margin. The south band holds the control-bus
+registers of tile k under tile k, and the ring sits in the south-west corner,
+fenced beside its pins with the ``err_mode`` bit and its synchronizer.
 Control pins for tile k enter under tile k beside the tile's own pins, on
-every second M5 track. The first-error capture of release 1.3 stands in
-free sites beside the sticky flags in the south-west corner, and its ring
-bit and synchronizer inside the ring's fence. Every tile's ``err_o`` wire
-already ends there, at the flags, so each delay line starts at the far end
-of its tile's wire and adds no long wire. Distributing each line along the
-south band from its tile, as first planned, would have put 56 flops on one
-gated clock net about 440 um long. ``stg_ctrl_i`` crosses the block over each tile on M7
-from the south band to the north band. The block's clock pin is at the
+every second M5 track. The sticky flags, the capture and the status register
+of ``u_err_flags`` stand beside the ring. Each tile's delay line is placed in
+the south band under that tile, and its later stages walk along the band
+towards ``u_err_flags``. ``stg_ctrl_i`` crosses the block over each tile on
+M7 from the south band to the north band. The block's clock pin is at the
 south-centre.
+
+
+Spare cells
+===========
+
+Both levels carry spare cells, so that a small logic change can be made in
+metal alone. The spares stand in groups, which are placed after global
+placement and then fixed, so that detailed placement, the clock tree and
+repair work around them. The groups stand about 20 um apart over the tile's
+core. In the top they stand about 40 um apart along the south band and the
+west and east register columns, and beside ``u_config_ring`` and
+``u_err_flags``. The integration notes list every group with its cells and
+place.
+
+Each group holds inverters, buffers, two-input NAND and NOR gates, an AOI22,
+an OAI22, a 2:1 mux and a scan flop. Every input of a spare is tied to a tie
+cell, and every output is left open. Each spare flop is clocked from a leaf
+below a clock gate of its own level and is stitched into its local scan
+chain, so it is scanned and gated like the flops around it. In the tile no
+spare flop hangs on a gate of the west registers, which run ahead (see
+`Reference of the tile's budgets`_).
+
+The spares take about 1% of each level's cell area. They are counted apart
+from the function's cells, so the tile's 52% utilization, the placed cells
+and the hold cells of each level leave them out, and their share is given
+beside those figures.
+
+A metal-only fix connects a spare's inputs and output with new metal and
+leaves the base layers as they are. The tie connections of the inputs that
+it uses are broken in metal. A spare flop already has its clock, scan input,
+scan output and scan enable, so the fix connects only its data input and a
+load.
 
 
 Clock plan
@@ -659,7 +692,7 @@ those outputs, so the derates act only below the split. The SRAMs share
 their tile's trunk likewise, on the write data from the tile and on the read
 data back into it.
 
-On the routed top of release 1.2 the groups stand as follows, in ps, the
+On the routed top of release 1.2 the groups stood as follows, in ps, the
 groups against the reference registers' mean and the tiles' registers and
 the SRAM clock pins against the mean of all the top's registers (run record
 019).
@@ -695,8 +728,9 @@ the SRAM clock pins against the mean of all the top's registers (run record
 
 The groups ahead pull the mean of all the top's registers, from which the
 port budgets count, about 4 to 5 ps ahead of the reference registers. Every
-port register stays within the 44.4 ps skew bar of that mean: 33.5 ps at
-SS, 24.5 ps at TT and 19.7 ps at FF.
+port register must stay within the 44.4 ps skew bar of that mean. On the
+layout of release 1.2 the largest offsets were 33.5 ps at SS, 24.5 ps at TT
+and 19.7 ps at FF.
 
 Inside a tile the root gate sits before the tile's own tree, so its enable
 path ends one tile insertion earlier than the registers whose clock it gates.
@@ -724,8 +758,9 @@ register. Its far end is a neighbouring tile, a top port register, a
 control-bus register, a staging stage or an SRAM, all clocked at the same
 latency as the tile's registers. The wire between the two registers is short,
 so the boundary costs little of the period, and hold is the main concern.
-Every budget is given against the mean clock arrival at the registers, with
-the tile's own insertion included.
+Every budget counts from the clock arrival at the tile's reference register,
+so the tile's own insertion is included (see `Reference of the tile's
+budgets`_).
 
 For setup, every register that drives a tile pin, in a neighbour or in the
 top, reaches the pin within 180 ps of its clock, and a channel or the top's
@@ -754,6 +789,30 @@ tile's trunk net (see `Clock plan`_).
 
 The interface document lists the resulting budget of every tile port. Where
 flat timing and these budgets differ, flat timing decides.
+
+
+Reference of the tile's budgets
+===============================
+
+The tile's constraints name one reference register for every port budget,
+the same in both modes. Each timer reads that register's clock latency at
+each corner, so the flow, sign-off, the timing views and the hand-off
+constraints count every budget from the same point. A clock port with a
+stated latency cannot serve, because the tile's tree is about 135 ps deep at
+FF and about 205 ps at SS, and one stated figure would be wrong at every
+corner but one.
+
+The west boundary registers (``u_west``) are clocked from an earlier branch
+of the tile's tree, S ps ahead of the tile's other registers at FF and about
+1.5 S at SS. Every west input gains that offset for hold, which saves the
+hold cells that the west inputs would otherwise need. Every path that the
+west registers launch loses 0.95 S of hold, and 5% of the common clock path
+that the earlier branch takes away, so S is bounded by the hold of every
+such path in both modes, with the lost common path counted. Like every port
+register, the west registers must also stay within 44.4 ps of the mean
+clock arrival at every corner. The west registers stand together in their
+scan chains, because every shift path from a west register into another
+group loses the offset as well.
 
 
 Power and IR
@@ -803,49 +862,6 @@ inverters) are LVT, so that clock insertion and hold do not move with the
 datapath's Vt choice.
 
 
-Release 1.3 ECO
-===============
-
-Release 1.3 adds the first-error capture to release 1.2's routed top as a
-functional ECO, so that the signed-off layout keeps every cell, wire and
-clock it had. Release 1.2's RTL, bench, model, constraints and flow stay as
-they are, and ``make`` rebuilds its tile and top byte for byte
-(``make frozen-digests`` holds both to release 1.2's SHA-256). The change
-itself stands in ``eco/`` as patches of the RTL, the model, the bench, the
-reset bench and both mode SDCs, which ``make eco-sources`` applies to copies
-in ``build/eco/src``.
-
-``make eco-layout`` then builds the ECO in four stages, each saved in
-``build/hoya_bfn_eco``:
-
-#. ``plan``: the patched top is synthesized as the frozen one was, and
-   ``scripts/eco_plan.py`` finds the inputs of registers, gates, blocks
-   and ports whose function changed, by the value of every net over 256
-   random patterns. It copies their cones from the patched netlist, taking
-   an existing net of the routed top wherever one carries the same value
-   nearby, and lists the frozen cells that lose every load.
-#. ``route``: the fill is taken out, every frozen cell is locked, and the
-   new cells are placed in free sites beside their units. A new clock gate
-   with more than 16 registers is split into copies, the new flops are
-   stitched into five core chains and chain 32, and the new and changed
-   nets are routed incrementally.
-#. ``repair``: every frozen cell and net is marked dont_touch, and setup,
-   hold and electrical repair act on the ECO's nets alone, with 30 ps of
-   setup and 14 ps of hold in hand. Frozen cells that the repair shifted
-   go back to their places before the new cells are placed around them.
-#. ``final``: each fill cell of the frozen top that no new cell covers goes
-   back, the gaps are filled, and the stage stops on an unplaced cell, an
-   open supply pin, a net without wires or a routing marker before it
-   writes the DEF, the netlist and the GDS.
-
-Its sign-off configuration, ``signoff/hoya_bfn_eco.toml``, includes the
-top's locked limits, times the patched constraints, and holds placement,
-pins, pin order, outline, ports and the clock tree to the frozen top, with
-the new clock sinks and the removed cell listed as exceptions. Its goals
-bound the cells added and nets rerouted at twice the estimate and allow no
-frozen cell to move or change size.
-
-
 Verification
 ============
 
@@ -887,10 +903,10 @@ The testbench is the top's, ``hoya_bfn_tb``, and each run is selected with
    * - ``random``
      - random schedules from a random start state
    * - ``first_error``
-     - the first-error capture of release 1.3: one error at each tile, two
-       waves whose reports cross in time, one wave erring at two tiles, a
-       cascade, ``err_clear`` falling in each of 16 phases and a ring reset
-       ending it, writes of ``err_mode``, reads at every ring phase around a
+     - the first-error capture: one error at each tile, two waves whose
+       reports cross in time, one wave erring at two tiles, a cascade,
+       ``err_clear`` falling in each of 16 phases and a ring reset ending
+       it, writes of ``err_mode``, reads at every ring phase around a
        capture, reports with settings held, and each reset in the middle of
        a report's delay
 
