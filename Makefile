@@ -427,10 +427,10 @@ define handoff_sdc
 	if [ $$alike = 1 ]; then \
 	  sed "s/^# Reference registers measured at .*/# Reference registers measured at $(HANDOFF_CORNERS) alike/" \
 	    $(1)_$(2)_$(firstword $(HANDOFF_CORNERS)).sdc > ../$(1)_$(2).sdc; \
-	  echo "handoff-sdc: $(1) $(2): same registers at $(HANDOFF_CORNERS), one file"; \
+	  echo "handoff-sdc: $(1) $(2): alike at $(HANDOFF_CORNERS), one file"; \
 	else \
 	  cp $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(2)_$(corner).sdc) ..; \
-	  echo "handoff-sdc: $(1) $(2): registers differ between corners, one file a corner"; \
+	  echo "handoff-sdc: $(1) $(2): the corners differ, one file a corner"; \
 	fi
 endef
 

@@ -19,6 +19,9 @@ TOLERANCE = 0.001
 
 WRITTEN = re.compile(r"\[list -clock (\S+) -reference_pin \[get_pins \{([^}]*)\}\]\]")
 SOURCE_LINE = re.compile(r"^\s*source\s+\S*/sdc\.tcl\s*$")
+OFFSETS_SOURCE = re.compile(r"^\s*source\s+\S*reference_offsets\.tcl\s*$")
+OFFSETS_CALL = re.compile(r"\[reference_offsets [^\]]*\]")
+OFFSETS_WRITTEN = re.compile(r"\{-?[0-9.]+ -?[0-9.]+\}")
 PROPAGATION = ["# Propagate the clocks, as they were when the registers below were chosen",
                "set_propagated_clock [all_clocks]"]
 OUTSIDE = re.compile(r"\bsource\b|at_mean_arrival|mean_clock_arrival|clock_arrival::")
@@ -70,10 +73,14 @@ def read_handoff(path, flow_sdc, layout):
 
     # Hold the body to the flow's text, with the source line replaced, once
     # each written reference is read back into its call
+    # The writer drops the offsets' source line and gives the offsets that
+    # the timer read as numbers, which are held to the call's place here.
     flow = []
     with open(flow_sdc) as handle:
         for line in handle.read().splitlines():
-            flow += PROPAGATION if SOURCE_LINE.match(line) else [line]
+            if OFFSETS_SOURCE.match(line):
+                continue
+            flow += PROPAGATION if SOURCE_LINE.match(line) else [OFFSETS_CALL.sub("{OFFSETS}", line)]
     references = {}
     body = []
     for number, line in enumerate(lines, start=first):
@@ -82,7 +89,10 @@ def read_handoff(path, flow_sdc, layout):
         for clock, pin in WRITTEN.findall(line):
             if references.setdefault(clock, pin) != pin:
                 faults.append(f"{name} line {number} names a second reference of {clock}, {pin}")
-        body.append(WRITTEN.sub(r"[at_mean_arrival \1]", line))
+        line = WRITTEN.sub(r"[at_mean_arrival \1]", line)
+        if "{OFFSETS}" in "\n".join(flow) and "_offset" in line:
+            line = OFFSETS_WRITTEN.sub("{OFFSETS}", line)
+        body.append(line)
     matcher = difflib.SequenceMatcher(a=flow, b=body, autojunk=False)
     for operation, flow_start, flow_end, start, end in matcher.get_opcodes():
         if operation == "equal":

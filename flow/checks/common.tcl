@@ -17,7 +17,7 @@ proc check_parasitics {log} {
     # uses them.
     set open 0
     foreach pin [get_pins -quiet -of_objects [get_cells -quiet spare_g*] -filter "direction == output"] {
-        if {[get_nets -quiet -of_objects $pin] eq ""} { incr open }
+        if {[get_nets -quiet -of_objects $pin] in {"" NULL}} { incr open }
     }
     set unannotated [expr {max(0, $unannotated - $open)}]
     puts "parasitics: $unannotated drivers without wires and $partial in part, of $drivers cells, besides $open open spare outputs"
