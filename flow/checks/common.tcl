@@ -16,7 +16,7 @@ proc check_parasitics {log} {
     # Leave out the spare cells' outputs, which stay open until a metal fix
     # uses them.
     set open 0
-    foreach pin [get_pins -quiet -of_objects [get_cells -quiet spare_g*] -filter "direction == output"] {
+    foreach pin [get_pins -quiet -of_objects [get_cells -quiet -hierarchical spare_g*] -filter "direction == output"] {
         if {[get_nets -quiet -of_objects $pin] in {"" NULL}} { incr open }
     }
     set unannotated [expr {max(0, $unannotated - $open)}]
