@@ -65,6 +65,28 @@ if {$corner eq "SS"} {
 }
 write_timing_model -library_name bfn_tile_$corner -cell_name bfn_tile $views/bfn_tile_$corner.lib
 
+# Record how far the registers' mean clock arrival lies after the midpoint
+# of the earliest and latest register, which is what the view's clock tree
+# paths give. The top's balance adds it, since the west registers run ahead
+# and leave the mean well after that midpoint.
+set mean_offset 0.0
+if {$stage in {final eco route cts}} {
+    set ::clock_tree_built 1
+    set sinks [::clock_arrival::sinks core_clk]
+    set latencies [dict values [lindex [dict values $sinks] 0]]
+    if {![llength $latencies]} {
+        error "views: no register latencies of core_clk at $corner"
+    }
+    set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+    set middle [expr {([tcl::mathfunc::min {*}$latencies] + [tcl::mathfunc::max {*}$latencies]) / 2}]
+    set mean_offset [expr {$mean - $middle}]
+    puts [format "views: %s registers' mean %.1f ps, %.1f ps after the midpoint of their latencies" \
+              $corner $mean $mean_offset]
+}
+set offset_file [open $views/bfn_tile_$corner.offset w]
+puts $offset_file [format "mean_offset_ps %.3f" $mean_offset]
+close $offset_file
+
 # Record what the views were made from
 set record [open $views/bfn_tile_$corner.source w]
 puts $record "stage $stage"

@@ -219,7 +219,20 @@ proc view_latency {lib slew} {
         }
         lappend latencies $value
     }
-    mean $latencies
+
+    # Move the midpoint to the registers' mean, as the tile's views stage
+    # measured it
+    set offset_file [file rootname $lib].offset
+    if {![file exists $offset_file]} {
+        error "$offset_file is missing: make the tile's views again"
+    }
+    set file [open $offset_file]
+    set text [read $file]
+    close $file
+    if {![regexp {mean_offset_ps (-?[\d.]+)} $text -> offset]} {
+        error "$offset_file has no mean_offset_ps"
+    }
+    expr {[mean $latencies] + $offset}
 }
 
 # Registers that a timed path joins to a port
