@@ -357,6 +357,15 @@ hold-room:
 	set -o pipefail; LEVEL_BUILD=$(BUILD)/hoya_bfn STAGE=eco $(ANALYSIS_TIMER) flow/checks/hold_room.tcl \
 	  | grep "^hold room:" | tee $(CHECKS)/hold_room.txt
 
+# Hold room of every path that the tile's west registers launch, in both
+# modes at FF with the common clock path that an earlier branch would take
+# away, and the port registers' offsets at SS, TT and FF, on the tile's
+# routed repair stage
+.PHONY: west-room
+west-room:
+	set -o pipefail; LEVEL_BUILD=$(BUILD)/bfn_tile STAGE=eco $(ANALYSIS_TIMER) flow/checks/west_room.tcl \
+	  | grep "^west room:"
+
 # Delay, area and leakage of the library's hold cells
 hold-cell-table:
 	@mkdir -p $(CHECKS)
