@@ -449,5 +449,60 @@ by the sign-off runs. Measured figures are recorded in runs/ and the README.
      - risk
      - Seeded draws run until every window with a new cell or a rerouted
        net has been checked.
-     - ``scripts/eco_windows.py`` lists the ECO's windows; run record 023
-       gives the draws that checked them.
+     - Release 1.3's ``scripts/eco_windows.py`` listed the ECO's
+       windows; run record 023 gives the draws that checked them.
+   * - 38
+     - Review of the respin (release 2.0): a larger tile-to-tile minimum
+       delay X gains X - 20 ps on each west bit, which needs 8 ps, but a
+       tile's east outputs change about 36 ps after the reference at FF,
+       so above X = 26 ps the repair's margin pads all 1,280 east outputs
+       of every tile, and the top's early groups would need cells back.
+     - misses a target
+     - The contract stays at 20 ps. The west registers' earlier clock is
+       the remedy, and the hold cells are counted over eight tiles and the
+       top.
+     - ``make hold-cells`` by class for the tile and the top, before and
+       after. Run records 025 and 026; the top's and the block's counts
+       miss their targets and stand in ``signoff/pending``.
+   * - 39
+     - A clock port with a stated latency as the tile's reference is wrong
+       by about 70 ps at one corner (a tree about 135 ps deep at FF and 205
+       ps at SS). Naming the flow's register unchanged gives sign-off's
+       worst output -14.2 ps, and the change moves every figure of the hold
+       remedy and the top's offsets.
+     - blocks sign-off
+     - The tile's constraints name ``u_east.g_word[114].data_q[2]``, whose
+       latency each timer reads at each corner, with each budget shifted by
+       that register's offset from the mean so that sign-off's budget check
+       still holds. The outputs are closed against it, and the top's group
+       offsets are measured again.
+     - The ten worst outputs in the flow's timer and in sign-off, side by
+       side, in run record 024; the tile's sign-off setup at SS; flat
+       timing out of the tiles in run record 027. The flow's timer still
+       finds 33 outputs short, listed in ``signoff/pending``.
+   * - 40
+     - An earlier branch for the west registers takes 0.95 S from every
+       path they launch and 5% of the common clock path that it removes. In
+       shift mode every chain hop from a west register into another group
+       loses the same, and a chain stitched by place has 256 to 1,280 such
+       hops. The list of remaining classes left out 165 cells.
+     - misses a target
+     - S is bounded by the functional and shift hold of every launched
+       path with the lost common path counted, the west registers stand
+       together in their chains, the offset at SS is held to the 44.4 ps
+       bar, and every class is listed.
+     - ``flow/checks/west_room.tcl`` before S was chosen; hops from a west
+       register into another group fell from 104 to 3; scan check, hold
+       cells by class and port-register skew at SS, TT and FF. Run record
+       025.
+   * - 41
+     - The tile's whole clock passes its root gate, so it has no ungated
+       leaf: spare flops on one would need a new ungated net in all eight
+       tiles, and flops left out of the chains break full scan and the
+       chain check.
+     - risk
+     - Spare flops take their clock from a leaf below a clock gate of their
+       own level (a park gate's in the tile) and are stitched into their
+       local chains.
+     - ``make check-scan`` and ``check-gating`` with the spares, and the
+       idle power ratio. Run records 026 and 027.

@@ -60,10 +60,10 @@ Hand-off views
    * - ``bfn_tile/bfn_tile_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - Tile timing views, one corner each, written without a driving cell on
        the clock port
-   * - ``bfn_tile/bfn_tile_func.sdc``, ``bfn_tile_shift.sdc``
+   * - ``bfn_tile/bfn_tile_func_SS.sdc`` to ``bfn_tile_shift_FF.sdc``
      - Tile constraints with the tile's own partition budgets, one file for
-       each mode, because they name the same reference register at every
-       corner
+       each mode and corner. Each names the same reference register, with
+       that corner's offset of the register from the mean as a number.
 
 ``make block-views`` writes the block's abstract and timing views from the
 routed block alone, ``make handoff-sdc`` writes the constraints (see

@@ -16,8 +16,8 @@ block's supply and check it against the targets of the specification
 Every table is generated from the results of the project's own checks and
 sign-off runs on one layout, and its title names the run that made it. The
 runs are listed in `Runs`_. The tables in this guide are those of release
-1.3's layout (run record 023), and are written again by ``make power-tables``
-(see `Regenerating the tables`_) once release 2.0's layout has been checked.
+2.0's layout of commit cb5b928 (run record 027), and ``make power-tables``
+writes them again (see `Regenerating the tables`_).
 A figure that rests on the staging SRAM's view is marked as an estimate,
 because that view is a typical one only (see `Staging SRAMs`_).
 

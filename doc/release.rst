@@ -2,6 +2,156 @@
 Hoya-BFN releases
 =================
 
+Release 2.0
+===========
+
+Release 2.0 is a respin of the whole block. Release 1.3's first-error
+capture, which stood as patches and an ECO on release 1.2's routed top, is
+now part of the RTL, the bench, the model and both top SDCs, and the normal
+flow synthesizes, places and routes it. The respin also counts the tile's
+port budgets from one named register, clocks the tile's west boundary
+registers early to recover their hold cells, and places spare cells at both
+levels. The function, the ports, the pins and both outlines are release
+1.3's, so chip integration only swaps views. Release 1.3 is rebuilt and
+signed off from its own commit, 0da54ea.
+
+The clean ``make signoff`` run of commit cb5b928 with ``--record`` (run
+record 027) gave::
+
+    SIGNOFF PASS bfn_tile: 27 passed; not applicable: lock, frozen, macros, antenna, levels, faults, record
+    SIGNOFF PASS hoya_bfn: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Its own checks of power, drop, flat timing, views and hand-off constraints
+stopped on their parasitics check, which counted the spare cells' open
+outputs as drivers without wires. After the fix they ran on the same
+layouts, which ``make`` rebuilt byte for byte. No run with ``--release``
+has been made.
+
+What changed
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - Why, and what it gives
+   * - The capture is in ``rtl/``, ``tb/``, ``model/`` and both top SDCs,
+       and its crossing in the top's sign-off configuration
+     - One design, built and signed off at two levels by the normal flow.
+       ``eco/``, the ECO's stages, configuration and targets are gone.
+   * - The south band keeps release 1.3's height of 12.672 um
+     - The capture's cells would have grown the band to 12.864 um and the
+       block to 183.600 um. The block stays 490.752 x 183.330 um.
+   * - Each tile's delay line is laid under its tile in the south band,
+       walking west from the tile's error pin
+     - Placed freely, all 56 line registers gathered beside the flags,
+       since each feeds the line gate's enable; fences for them broke
+       global placement (run record 026).
+   * - The tile's constraints name ``u_east.g_word[114].data_q[2]`` as the
+       reference of every port budget, shifted by its offset from the mean
+       as each timer reads it
+     - The flow, sign-off, the views and the hand-off SDC count from the
+       same register at every corner; each timer had chosen its own. The
+       hand-off SDC writes the offsets as numbers (run record 024).
+   * - The tile's west gates get a branch of their own one buffer stage up
+       the tree, and the chains keep the west registers together
+     - The west registers run 18.0 ps ahead of the mean at FF. The west
+       ports' 1,359 hold cells fall to 34 and the tile's to 992 from 2,197;
+       hops from a west register into another group fall from 104 to 3
+       (run record 025).
+   * - Hold repair in the tile pads only missed ends, and the routed stage
+       pads scan hops under 7 ps at FF
+     - The tile's sign-off hold stays at +5.8 ps.
+   * - Groups of spare cells, fixed after global placement
+     - 21 groups in the tile and 24 in the top, each with two scan flops
+       on a leaf gate in their local chain, tie cells, inverters, buffers,
+       NAND2, NOR2, AOI22, OAI22 and an AO22 for the mux, about 1% of the
+       cell area (``doc/spare_cells.rst``).
+   * - ``make check-pins`` and ``make hold-cells`` hold the abstracts to
+       release 1.3's pins and the hold cells to their targets
+     - Both run inside ``make signoff`` and were seen to fail on a moved
+       pin and a lower bar.
+
+Figures against release 1.3
+---------------------------
+
+============================================  ====================  ====================
+Figure                                        Release 1.3           Release 2.0
+============================================  ====================  ====================
+Tile placed cells (spares apart)              26,503                25,534
+Tile hold cells (area, um2)                   2,197 (177.5)         992 (77.0)
+Top own cells, placed (spares apart)          41,345                41,973
+Top hold cells (area, um2)                    9,310 (761.4)         10,531 (851.5)
+Block hold cells                              26,886                18,467
+Standard-cell power at full load (mW, TT)     235.10                231.19
+Idle and quarter-load ratios                  1.5%, 37.7%           2.0%, 38.2%
+Sign-off setup at SS, tile / top (ps)         +14.6 / +22.9         +18.2 / +21.5
+Sign-off hold at FF, tile / top (ps)          +5.3 / +8.968         +5.8 / +9.298
+Tile port-register skew at SS (ps)            11.4                  40.0
+Flat setup from ports at SS (ps)              +15.4                 +8.2
+Flat hold at FF from ports (ps)               +7.5                  +9.8
+Flat hold at FF inside tiles (ps)             +5.4                  +6.8
+Flat hold at FF into tiles (ps)               +19.5                 +12.2
+Flat hold at FF out of tiles (ps)             +10.2                 +12.1
+Flat hold at FF to ports (ps)                 +17.9                 +20.4
+Flat hold at FF inside the top (ps)           +10.1                 +10.0
+Block drop at 1.25x full load, VDD / VSS      2.003% / 2.074%       2.098% / 2.172%
+============================================  ====================  ====================
+
+Known limitations of release 2.0
+--------------------------------
+
+Release 1.2's and 1.3's limitations below still hold where they concern
+the design, with these changes and additions. Those of the ECO itself
+(its windows, its late clock leaf) are gone with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Limitation
+     - Figure and reason
+   * - Not signed off with the release bars
+     - Only the ``--record`` run of run record 027 has been made, and its
+       own checks of power, drop, flat timing, views and hand-off
+       constraints ran after a fix of their parasitics check.
+   * - Top and block hold cells
+     - The top has 10,531 hold cells against 9,310, and the block 18,467
+       against 18,110. Four top layouts that differ only in the south
+       band's height and the delay lines' places gave 9,141 to 11,669, most
+       of the change behind the control ports; the cause was not found
+       (run record 026).
+   * - Flat setup from the block's ports
+     - +8.2 ps at SS against +10 ps, into a park gate's enable under tile
+       7. The tile's view gives the midpoint of its earliest and latest
+       register, about 10 ps before its registers' mean at SS now that the
+       west registers run ahead, so the top's balance leaves the tiles 9.4
+       ps after its own registers at SS (run record 026).
+   * - Tile outputs in the flow's timer
+     - The flow's timer finds 33 outputs short by up to 12.5 ps at SS,
+       while sign-off gives the worst +18.2 ps. That timer splits each
+       clock pin's early and late arrival by 43 to 47 ps at SS and credits
+       back only the common path, so its window for an output between
+       setup at SS and hold at FF is negative. The register alone was
+       refused by sign-off's budget check, the register with its offsets
+       leaves the 33, and moving its gate to the east registers' nearest
+       leaf gained at most 2 ps and was set aside (run records 024 and
+       025).
+   * - Tile port-register skew
+     - The west registers lie up to 40.0 ps from the mean at SS, against
+       the bar of 44.4 ps (11.4 ps in release 1.3).
+   * - Spare cells listed in neither sign-off configuration
+     - Sign-off's structure check finds no constant output and no unread
+       input among them, and an ``[[allow]]`` entry for ``spare_g*`` fails
+       because it matches nothing. A tile spare flop hangs on a park gate,
+       and the top's avoid the columns' data gates, because on other gates
+       sign-off's equivalence left one spare flop of a group undecided.
+   * - DRC coverage
+     - The seeded draws of run record 027 cover the tile; the top's windows
+       outside the tiles were checked only by the sign-off run's own
+       sample.
+
 Release 1.3
 ===========
 

@@ -408,7 +408,7 @@ Scan
 ====
 
 Every flop is a scan flop, and the scan ports shift at 10 ns with ``scan_en``
-high. The tile has 4 chains of about 1,640 flops, which hold its 6,549
+high. The tile has 4 chains of 1,642 to 1,654 flops, which hold its 6,549
 function flops at D = 3 and its spare flops (see `Spare cells`_). The block
 has 33 chains.
 
@@ -422,11 +422,11 @@ has 33 chains.
      - chain (c mod 4) of tile (c div 4), then a segment of about 230 top
        flops on ``core_clk``
    * - 32
-     - the 61 flops of the ring domain, ``err_mode``'s included, on
-       ``ring_clk``
+     - the 63 flops of the ring domain, ``err_mode``'s and two spare flops
+       included, on ``ring_clk``
 
-A block chain on ``core_clk`` is therefore about 1,870 flops long. The plan put
-the top segment ahead of the tile's chain. The tile's chain now comes first,
+A block chain on ``core_clk`` is therefore 1,880 or 1,881 flops long. The
+plan put the top segment ahead of the tile's chain. The tile's chain now comes first,
 because ``scan_in[4k+j]`` then stays wired straight to tile k's ``scan_in[j]``
 as in the RTL, and equivalence can compare every input of the hardened tiles.
 Only the tiles' ``scan_out`` and the block's ``scan_out`` are rewired at
@@ -795,24 +795,40 @@ Reference of the tile's budgets
 ===============================
 
 The tile's constraints name one reference register for every port budget,
-the same in both modes. Each timer reads that register's clock latency at
-each corner, so the flow, sign-off, the timing views and the hand-off
-constraints count every budget from the same point. A clock port with a
-stated latency cannot serve, because the tile's tree is about 135 ps deep at
-FF and about 205 ps at SS, and one stated figure would be wrong at every
-corner but one.
+``u_east.g_word[114].data_q[2]``, the same in both modes. It sits in the
+east branch of the tree with the registers behind the outputs. Each timer
+reads that register's clock latency at each corner, so the flow, sign-off,
+the timing views and the hand-off constraints count every budget from the
+same point. A clock port with a stated latency cannot serve, because the
+tile's tree is about 135 ps deep at FF and about 205 ps at SS, and one
+stated figure would be wrong at every corner but one.
+
+The budgets of the specification count from the mean clock arrival of the
+tile's registers, and sign-off's budget check holds them to that. Each
+budget is therefore shifted by the reference register's offset from the
+mean, which the timer reads as the constraints are read
+(``constraints/reference_offsets.tcl``). The offset is about +6.3 ps at
+every corner. In a session of two corners the maximum delays take the slow
+corner's offset and the minimum delays the fast one's. The hand-off
+constraints write each corner's offset as a number.
 
 The west boundary registers (``u_west``) are clocked from an earlier branch
-of the tile's tree, S ps ahead of the tile's other registers at FF and about
-1.5 S at SS. Every west input gains that offset for hold, which saves the
-hold cells that the west inputs would otherwise need. Every path that the
-west registers launch loses 0.95 S of hold, and 5% of the common clock path
-that the earlier branch takes away, so S is bounded by the hold of every
-such path in both modes, with the lost common path counted. Like every port
-register, the west registers must also stay within 44.4 ps of the mean
-clock arrival at every corner. The west registers stand together in their
-scan chains, because every shift path from a west register into another
-group loses the offset as well.
+of the tile's tree, one buffer stage shorter than the other registers'
+branches, S ps ahead of the tile's other registers at FF and about 1.5 S at
+SS. Every west input gains that offset for hold, which saves the hold cells
+that the west inputs would otherwise need. Every path that the west
+registers launch loses 0.95 S of hold, and 5% of the common clock path that
+the earlier branch takes away, so S is bounded by the hold of every such
+path in both modes, with the lost common path counted. Measured on the
+layout before the change, that bound was 14.3 ps for the paths into other
+registers and 3.6 ps for the scan hops into other groups. The stage skips
+one buffer, so S comes out at about 21.6 ps at FF and 31.4 ps at SS (west
+registers against east registers), and the repair pads the few launched
+paths that fall under their margin. Like every port register, the west
+registers must stay within 44.4 ps of the mean clock arrival at every
+corner, and they reach 40.0 ps at SS. They stand together in their scan
+chains, so each chain hops from a west register into another group at most
+once.
 
 
 Power and IR

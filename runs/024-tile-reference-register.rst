@@ -95,8 +95,8 @@ Open
 ----
 
 * 33 outputs miss setup in the flow's timer, by up to 12.5 ps, because of
-  its clock path pessimism above; sign-off passes them with 18.2 ps.
-* ``make handoff-sdc`` itself was not run, since it needs the routed top.
-  The script ran at each corner on the tile alone, with its parasitics
-  check left out: the 315 spare cells' unloaded outputs leave 231 drivers
-  without wires, over its limit of one in a thousand.
+  its clock path pessimism above; sign-off passes them with 18.2 ps. The
+  row stands in ``signoff/pending``.
+* The spare cells' 231 open outputs tripped the parasitics check of the
+  hand-off script on the first layouts, and ``make handoff-sdc`` then ran
+  in run record 027 after the fix.

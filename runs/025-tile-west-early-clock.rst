@@ -101,13 +101,13 @@ Class                                         Release 1.3   This run
 ============================================  ============  =========
 West data ports to registers                  1,229         34
 West data ports via logic                     130           0
-Registers to registers                        253           116
+Registers to registers                        253           118
 Registers to logic                            220           66
 Registers via logic to output ports           178           333
 Staging and other ports                       152           172
 Reset, control and scan ports                 35            269
-All                                           2,197         990
-Area (um2)                                    177.5         76.8
+All                                           2,197         992
+Area (um2)                                    177.5         77.0
 ============================================  ============  =========
 
 The west ports keep 34 cells. The outputs and the control ports took
@@ -124,7 +124,7 @@ Figure                        Release 1.3  This run
 Flow, setup at SS (ps)        -0.4         -12.5 (outputs)
 Flow, hold at FF (ps)         +0.5         +0.4
 Sign-off, setup (ps)          +14.6        +18.2
-Sign-off, hold (ps)           +5.3         +2.9
+Sign-off, hold (ps)           +5.3         +5.8
 Sign-off, worst output (ps)   +14.6        +18.2
 Cell area (um2)               4,347.2      4,302.8
 ============================  ===========  ===============
@@ -134,15 +134,24 @@ passed. Every port register lies within its bar: 40.0 ps from the mean at
 SS, 30.4 ps at TT and 25.9 ps at FF, each a west register. The clock slew
 at TT is 27.5 ps, against 60.
 
-One hold end at FF lies under the +5.3 ps floor of release 1.3: the scan
-hop from ``u_east.g_word[75].data_q[3]`` to ``u_east.g_word[70].data_q[3]``,
-at +2.9 ps in sign-off and +3.2 ps in the flow's timer. Its capture leaf
-drives 21 gates. The routed repair, which aims 2 ps past its margin and on
-these crowded wires changes few cells a round, left it. The next end lies
-at +5.8 ps. Aiming 4 ps past the margin gave 1,166 hold cells and -19.4 ps
-on the outputs in the flow's timer, and was set aside without a sign-off
-run. Aiming 2 ps past it at global routing as well gave 1,050 cells and
-left the hop at +2.7 ps in sign-off, so that was set aside too.
+One hold end at FF lay under the +5.3 ps floor of release 1.3 on the first
+layouts: the scan hop from ``u_east.g_word[75].data_q[3]`` to
+``u_east.g_word[70].data_q[3]``, at +2.9 ps in sign-off and +3.2 ps in the
+flow's timer. Its capture leaf drives 21 gates, and the routed repair,
+which pads only ends that miss the margin, left it. Aiming 4 ps past the
+margin gave 1,166 hold cells and -19.4 ps on the outputs in the flow's
+timer, and aiming 2 ps past it at global routing as well left the hop at
++2.7 ps, so both were set aside. The routed stage now puts a delay cell on
+each scan input whose hop lies under the margin and 2 ps at FF in the
+shift mode, where the hop has the whole shift period for setup. In the
+layout of run record 027 that took two cells::
+
+    eco: 2 scan hops under 7.0 ps at FF
+    eco: delay cell on the scan hop into u_east.g_word[33].data_q[0]$_DFF_P_, 6.2 ps at FF
+    eco: delay cell on the scan hop into u_east.g_word[70].data_q[3]$_DFF_P_, 3.2 ps at FF
+
+and sign-off's worst hold became +5.8 ps, a west register into its park
+chain, with 992 hold cells in the tile.
 
 Tried and set aside
 -------------------
@@ -163,8 +172,7 @@ Tried and set aside
 Open
 ----
 
-* One scan hop misses sign-off's hold floor by 2.4 ps (above).
 * 33 outputs miss setup in the flow's timer (run record 024).
-* Only ``make final`` and the checks above ran. Equivalence, the scan
-  flush, the views check and a whole sign-off were not run on this
-  layout.
+* The west registers lie 40.0 ps from the mean at SS, near the 44.4 ps
+  bar.
+* Registers via logic to output ports took 333 cells, up from 178.

@@ -340,3 +340,47 @@ file named in the first column.
      - +5.3 / +9.0 / +8.968
      - 0
      - 0 in 415 of 950 ECO top windows (seven draws), all 23 ECO windows
+   * - `024 <024-tile-reference-register.rst>`_
+     - d35c08e
+     - tile
+     - routed, sign-off ``slack``, ``clocks``, ``sdc``
+     - 25,534
+     - 4,221.5
+     - +18.2 (sign-off); -12.5 (flow's timer, outputs)
+     - 0 (sign-off)
+     - +5.8
+     - 0
+     - 0 markers in the router's check
+   * - `025 <025-tile-west-early-clock.rst>`_
+     - d35c08e
+     - tile
+     - routed; west registers early, 992 hold cells
+     - 25,534
+     - 4,221.5
+     - +18.2
+     - 0
+     - +5.8
+     - 0
+     - 0 markers in the router's check
+   * - `026 <026-respin-top.rst>`_
+     - ea3f839
+     - top
+     - routed, five layouts; band held, delay lines under their tiles, spares
+     - 41,973
+     - 5,670.0
+     - +21.1 (flow)
+     - 0
+     - +10.0 (flow)
+     - 0
+     - 0 markers in the router's check
+   * - `027 <027-respin-signoff.rst>`_
+     - cb5b928
+     - both
+     - clean ``make signoff`` with ``--record``; PASS on ``bfn_tile`` and ``hoya_bfn``; five own checks rerun after 09af9fd and e2cc153
+     - 25,534 / 41,973
+     - 4,221.5 / 5,670.0
+     - +18.2 / +21.5
+     - 0
+     - +5.8 / +9.3
+     - 0
+     - 0 in all 84 tile windows (seven draws); top by the sign-off sample
