@@ -25,7 +25,9 @@ Its own checks of power, drop, flat timing, views and hand-off constraints
 stopped on their parasitics check, which counted the spare cells' open
 outputs as drivers without wires. After the fix they ran on the same
 layouts, which ``make`` rebuilt byte for byte. No run with ``--release``
-has been made.
+has been made. Commit 3bf7b1d, after that run, gives the top's balance the
+tile registers' mean latency (run record 026); no sign-off run has read
+its layout yet.
 
 What changed
 ------------

@@ -25,7 +25,12 @@ Its own checks of power, drop, flat timing, views and hand-off constraints
 stopped on a fault of their parasitics check with the spare cells; after
 the fix (commits 09af9fd and e2cc153) they ran on the same layouts, which
 `make` rebuilt byte for byte, and passed. The release run with `--release`
-has not been made. [signoff/pending](signoff/pending) lists the targets
+has not been made. Commit 3bf7b1d, after that run, gives the top's balance
+the tile registers' mean latency in place of the midpoint of the view's
+earliest and latest register; on the same tile its top layout gave flat
+setup from the ports +18.6 ps, hold from the ports +6.4 ps and 9,763 top
+hold cells, which no sign-off run has read yet (run record 026).
+[signoff/pending](signoff/pending) lists the targets
 that release 2.0 still misses: the top's and the block's hold cells, flat
 setup from the block's ports, and the tile outputs in the flow's own timer.
 Release 1.3 (an ECO on release 1.2's top) is rebuilt and signed off from
