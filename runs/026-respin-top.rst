@@ -62,6 +62,25 @@ The third layout stopped in its final stage, where ``final.tcl`` refuses a
 port register 44.5 ps from the mean. The last is the layout of the commit
 that the sign-off run of run record 027 rebuilt.
 
+Group offsets
+-------------
+
+The final stage's clock report of the release 2.0 layout gives each group
+clocked apart against the mean of the top's registers, in ps. The tiles'
+row reads their registers through the view's latency, which the last
+section below corrects.
+
+=================================  =====  =====  =====
+Group                              SS     TT     FF
+=================================  =====  =====  =====
+``u_edge_in`` (1,288 registers)    -20.4  -18.0  -17.2
+Cross gates of ``u_ctrl_bus``      -21.9  -17.0  -14.4
+``u_edge_out`` (1,288 registers)   +8.7   -0.1   -5.7
+Tiles' registers, by the view      -1.1   -3.3   -5.4
+Tiles' registers, flat timing      +9.4          +0.2
+Largest port-register distance     31.4   26.2   24.3
+=================================  =====  =====  =====
+
 Hold cells of the top
 ---------------------
 
