@@ -462,8 +462,9 @@ by the sign-off runs. Measured figures are recorded in runs/ and the README.
        the remedy, and the hold cells are counted over eight tiles and the
        top.
      - ``make hold-cells`` by class for the tile and the top, before and
-       after. Run records 025 and 026; the top's and the block's counts
-       miss their targets and stand in ``signoff/pending``.
+       after. Run records 025, 026 and 028: the tile's 992 and the block's
+       17,699 meet their targets, the top's 9,763 miss 9,310 and stand in
+       ``signoff/pending``.
    * - 39
      - A clock port with a stated latency as the tile's reference is wrong
        by about 70 ps at one corner (a tree about 135 ps deep at FF and 205
@@ -478,7 +479,7 @@ by the sign-off runs. Measured figures are recorded in runs/ and the README.
        offsets are measured again.
      - The ten worst outputs in the flow's timer and in sign-off, side by
        side, in run record 024; the tile's sign-off setup at SS; flat
-       timing out of the tiles in run record 027. The flow's timer still
+       timing out of the tiles in run records 027 and 028. The flow's timer still
        finds 33 outputs short, listed in ``signoff/pending``.
    * - 40
      - An earlier branch for the west registers takes 0.95 S from every
@@ -505,4 +506,4 @@ by the sign-off runs. Measured figures are recorded in runs/ and the README.
        own level (a park gate's in the tile) and are stitched into their
        local chains.
      - ``make check-scan`` and ``check-gating`` with the spares, and the
-       idle power ratio. Run records 026 and 027.
+       idle power ratio. Run records 026 to 028.

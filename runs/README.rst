@@ -384,3 +384,14 @@ file named in the first column.
      - +5.8 / +9.3
      - 0
      - 0 in all 84 tile windows (seven draws); top by the sign-off sample
+   * - `028 <028-respin-signoff-balance.rst>`_
+     - 69dc937
+     - both
+     - clean ``make signoff`` with ``--record``; PASS on ``bfn_tile`` and ``hoya_bfn``; own checks run on the same layouts
+     - 25,534 / 41,519
+     - 4,221.5 / 5,687.3
+     - +18.2 / +26.6
+     - 0
+     - +5.8 / +8.525
+     - 0
+     - 0 in the sign-off samples

@@ -31,17 +31,17 @@ hoya_bfn,bench_quarter_end_ns,568
 hoya_bfn,bench_quarter_start_ns,301
 hoya_bfn,bench_steady_end_ns,540
 hoya_bfn,bench_steady_start_ns,184
-hoya_bfn,cell_area_um2,5713.79
+hoya_bfn,cell_area_um2,5687.32
 hoya_bfn,core_area_um2,88518.2
 hoya_bfn,die_area_um2,89969.6
 hoya_bfn,excepted_endpoints,84
 hoya_bfn,exceptions,18
-hoya_bfn,hold_slack_ns,0.009298
+hoya_bfn,hold_slack_ns,0.008525
 hoya_bfn,max_delays_ns,10.8888
 hoya_bfn,period_ns,0.8888
-hoya_bfn,power_mw,296.325
-hoya_bfn,setup_slack_ns,0.02146
+hoya_bfn,power_mw,296.246
+hoya_bfn,setup_slack_ns,0.026558
 hoya_bfn,synth_cells,21568
 hoya_bfn,throughput_gbps,1152.12
 hoya_bfn,timed_endpoints,65236
-hoya_bfn,wire_length_um,329897
+hoya_bfn,wire_length_um,330693
