@@ -62,7 +62,7 @@ they differ. The table of all runs is in [runs/](runs/README.rst).
 | Pins and outlines | equal to release 1.3 | tile 3,126 and block 6,149 pins, order and outlines equal | | `make check-pins` |
 | Tile outline | 2.5:1 at 52%, at most 7,500 um2 | 53.244 x 133.110 um core, 52.21% at floorplan without spares (spares 0.54% beside), die 7,494.5 um2 | same | tile sign-off, `make checks` |
 | Block outline | channels at most 10 um, at most 90,000 um2 | 490.752 x 183.330 um (89,969.6 um2), channels 2.052 um | same | top sign-off, `make check-pins` |
-| Spare cells | about 1% of each level's cell area | tile 21 groups, 38.3 um2 (0.91%); top 24 groups, 43.7 um2 (0.77%) | none | `make checks`, [doc/spare_cells.rst](doc/spare_cells.rst) |
+| Spare cells | about 1% of each level's cell area | tile 21 groups, 38.3 um2 (0.91%); top 24 groups, 43.7 um2 (0.78%) | none | `make checks`, [doc/spare_cells.rst](doc/spare_cells.rst) |
 | SLVT share | at most 25% of cells | block 13.8% (tile 14.5%, top 10.4%) | 11.8% | `make checks` |
 | Flops behind clock gates | at least 95% | 99.93% of the block's 59,841 (top 99.44%), spares apart | same | `make checks` |
 | Full-load power | stated against release 1.3 | 231.12 mW (release 1.3: 235.10 mW) | 235.10 mW | `make check-power`, TT |
