@@ -24,10 +24,10 @@ the design of release 2.0. Run record 028 gave::
     SIGNOFF PASS hoya_bfn: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
 
 The own checks of run record 027 stopped on their parasitics check, which
-counted the spare cells' open outputs as drivers without wires, and those
-of run record 028 had not finished when the session ended. After the fix
-they ran on the same layouts, which ``make`` rebuilt byte for byte. No run
-with ``--release`` has been made.
+counted the spare cells' open outputs as drivers without wires; after the
+fix they passed on the same layouts. Inside run record 028 every own check
+ran and passed but the top's hold cells. No run with ``--release`` has been
+made.
 
 What changed
 ------------
@@ -116,8 +116,7 @@ the design, with these changes and additions. Those of the ECO itself
      - Figure and reason
    * - Not signed off with the release bars
      - Only the ``--record`` runs of run records 027 and 028 have been
-       made, and their own checks ran after a fix of their parasitics
-       check, on the same layouts.
+       made.
    * - Top hold cells
      - The top has 9,763 hold cells against 9,310. Top layouts that differ
        only in the south band's height, the delay lines' places and the

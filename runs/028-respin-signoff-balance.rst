@@ -4,7 +4,7 @@
 Commit 3bf7b1d gives the top's balance the tile registers' mean latency
 (run record 026), which changes the top's layout and leaves the tile as it
 was. One ``make signoff SIGNOFF_FLAGS="--record -j 5"`` ran on a fresh clone
-of commit 69dc937 into an empty build folder from 23:40 UTC; the top's sign-off ended at 01:31. Its layouts
+of commit 69dc937 into an empty build folder from 23:40 to 01:43 UTC (7,427 s). Its layouts
 are the tile of run record 027 (DEF ``a8fb8afae084``) and a new top (DEF
 ``c3cec174b4ac``), the same as the layout of run record 026's last section,
 which was built with 4 threads.
@@ -34,14 +34,18 @@ SRAM's ``raddr_in[4]``, on the SRAM's typical-only view. It stands in
 Own checks
 ----------
 
-The run's own checks were still running when the session ended, so they
-are not reported here.
+Every own check ran inside the run, and all passed but ``hold-cells``::
 
-On the same layouts in the working build folder, whose DEFs have the same
-digests, ``make -k checks check-floorplan-final check-power check-ir
-check-flat block-views check-views check-pins hold-cells handoff
-check-handoff-sdc`` ran before 00:22 UTC. Every target passed but
-``hold-cells``:
+    hold cells: bfn_tile 992, at most 1100: pass
+    hold cells: hoya_bfn 9763, at most 9310: FAIL
+    hold cells: block 17699 (8 x 992 + 9763), at most 18110: pass
+    signoff: own checks and sign-off runs done, status 1
+
+The same targets had run before on the same layouts in the working build
+folder, whose DEFs have the same digests, from ``make -k checks
+check-floorplan-final check-power check-ir check-flat block-views
+check-views check-pins hold-cells handoff check-handoff-sdc``, with the
+same results:
 
 ==========================================  ====================  ====================
 Figure                                      Run record 027 (top)  This run (top)

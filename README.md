@@ -24,10 +24,10 @@ PASS for `bfn_tile` (27 checks) and `hoya_bfn` (28 checks): commit cb5b928
 (run record 027), and commit 69dc937 (run record 028), which gives the
 top's balance the tile registers' mean latency and is the design of this
 checkout. The figures below are run record 028's where it gave them, and
-run record 027's for the tile, whose layout is the same in both. The
-own checks ran on the same layouts in the working build folder, after a
-fix of their parasitics check for the spare cells; those of run record 028
-had not finished when the session ended. The release run with `--release`
+run record 027's for the tile, whose layout is the same in both. Every
+own check ran inside run record 028 and passed but the top's hold cells
+(in run record 027 five of them stopped on their parasitics check with the
+spare cells, and passed after its fix on the same layouts). The release run with `--release`
 has not been made. [signoff/pending](signoff/pending) lists what release
 2.0 still misses: the top's hold cells, the top's sign-off hold against
 release 1.3's, hold from the block's ports in flat timing, and the tile
