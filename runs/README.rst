@@ -387,7 +387,7 @@ file named in the first column.
    * - `028 <028-respin-signoff-balance.rst>`_
      - 69dc937
      - both
-     - clean ``make signoff`` with ``--record``; PASS on ``bfn_tile`` and ``hoya_bfn``; own checks run on the same layouts
+     - clean ``make signoff`` with ``--record``; PASS on ``bfn_tile`` and ``hoya_bfn``; every own check inside, all pass but the top's hold cells
      - 25,534 / 41,519
      - 4,221.5 / 5,687.3
      - +18.2 / +26.6
