@@ -300,6 +300,201 @@ repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_marg
     -extract_args $extraction \
     -hold_args [list {*}$hold_repair_options -setup_margin [expr {$eco_setup_margin + $hold_setup_extra}] -max_buffer_percent $hold_buffer_percent]
 set_dont_use $hold_cells
+
+# Hold cells and their ends
+proc hold_cell_delay {name} {
+    set rise [expr {[get_property [get_pins $name/Y] arrival_min_rise] - [get_property [get_pins $name/A] arrival_min_rise]}]
+    set fall [expr {[get_property [get_pins $name/Y] arrival_min_fall] - [get_property [get_pins $name/A] arrival_min_fall]}]
+    expr {min($rise, $fall)}
+}
+proc hold_slack {name} {
+    get_property [get_pins $name/Y] slack_min
+}
+proc is_hold_cell {inst} {
+    expr {[regexp {^hold[0-9]+$} [$inst getName]] && ![$inst isDoNotTouch]
+          && [llength [[[$inst findITerm Y] getNet] getBTerms]] == 0}
+}
+proc only_load {inst} {
+    set loads {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [$iterm getInst]
+        }
+    }
+    expr {[llength $loads] == 1 ? [lindex $loads 0] : ""}
+}
+# Floor of a hold cell's ends: memory inputs keep their own guard on top
+proc end_floor {inst} {
+    global recovery_floor memory_hold_guard
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getInst] getMaster] eq [[ord::get_db] findMaster fakeregfile_64x64]} {
+            return [expr {$recovery_floor + $memory_hold_guard}]
+        }
+    }
+    return $recovery_floor
+}
+proc hold_cell_neighbours {inst} {
+    set found {}
+    foreach pin {A Y} {
+        foreach iterm [[[$inst findITerm $pin] getNet] getITerms] {
+            if {[$iterm getInst] ne $inst} {
+                lappend found [$iterm getInst]
+            }
+        }
+    }
+    return $found
+}
+
+# Put a removed cell back between a driver and the loads it had
+proc restore_buffer {name master driver loads x y} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block ${name}_restored]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect [[$driver findITerm Y] getNet]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    [$inst findITerm Y] connect $output
+    return $inst
+}
+
+set block [ord::get_db_block]
+set recovery_floor [expr {$eco_hold_margin + $recovery_guard}]
+
+# Slow the input buffers of the ports whose ends are near the hold margin
+# A port's input buffer is sized for setup in SLVT or LVT. The same buffer
+# in RVT has the same footprint and gives its ends a few ps of hold at FF
+# without a delay cell, where the port's paths keep the setup margin at SS.
+set swapped 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^input[0-9]+$} $name] || ![regexp {^(BUF\S+_ASAP7_75t_)(SL|L)$} $master -> stem vt]} continue
+    if {[hold_slack $name] >= $recovery_floor + $port_swap_reach} continue
+    set slow [[ord::get_db] findMaster ${stem}R]
+    if {$slow eq "NULL"} continue
+    $inst swapMaster $slow
+    if {[get_property [get_pins $name/Y] slack_max] < $eco_setup_margin + $hold_setup_extra} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        continue
+    }
+    incr swapped
+}
+puts "eco: $swapped port input buffers in RVT"
+
+# Take back the hold cells that the ends no longer need
+# Each round pads an end that misses with whole cells, so an end that a
+# later round padded again, or whose wires came out slower than estimated,
+# keeps more than the margin: 1,869 pairs of cells in series had a median
+# of 22 ps at FF in the layout of run record 028. A cell goes where every
+# end behind it keeps the margin and a guard without it, and a pair in
+# series becomes one HB4 where that keeps them. Each change is timed again
+# at once, and a merge that falls short is undone.
+set hb4 [[ord::get_db] findMaster $recovery_merge_cell]
+set candidates {}
+foreach inst [$block getInsts] {
+    if {[is_hold_cell $inst]} {
+        set name [$inst getName]
+        lappend candidates [list $name [expr {[hold_slack $name] - [hold_cell_delay $name]}]]
+    }
+}
+puts "eco: [llength $candidates] hold cells before the recovery"
+remove_fillers
+global_route -start_incremental
+set touched {}
+set removed 0
+foreach entry [lsort -real -decreasing -index 1 $candidates] {
+    lassign $entry name room
+    if {$room < $recovery_floor} break
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    if {[hold_slack $name] - [hold_cell_delay $name] < [end_floor $inst]} continue
+    foreach neighbour [hold_cell_neighbours $inst] {
+        lappend touched [$neighbour getName]
+    }
+    remove_buffer $inst
+    incr removed
+}
+puts "eco: $removed hold cells taken out"
+
+# Merge pairs in series into one cell
+set merged 0
+set undone 0
+set names {}
+foreach inst [$block getInsts] {
+    if {[is_hold_cell $inst]} {
+        lappend names [$inst getName]
+    }
+}
+foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set second [only_load $inst]
+    if {$second eq "" || ![is_hold_cell $second]} continue
+    if {[[$second findITerm A] getNet] ne [[$inst findITerm Y] getNet]} continue
+    set first_name [$inst getName]
+    set second_name [$second getName]
+    set before [hold_slack $second_name]
+    set floor [end_floor $second]
+    if {$before - [hold_cell_delay $first_name] - [hold_cell_delay $second_name] + $recovery_merge_delay < $floor} continue
+    set first_master [$inst getMaster]
+    set second_master [$second getMaster]
+    set loads {}
+    foreach iterm [[[$second findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    lassign [$second getLocation] x y
+    set neighbours [lmap neighbour [hold_cell_neighbours $second] { $neighbour getName }]
+    remove_buffer $second
+    $inst swapMaster $hb4
+    if {[hold_slack $first_name] < $floor} {
+        $inst swapMaster $first_master
+        restore_buffer $second_name $second_master $inst $loads $x $y
+        incr undone
+        continue
+    }
+    lappend touched $first_name {*}$neighbours
+    incr merged
+}
+puts "eco: $merged pairs merged into one $recovery_merge_cell, $undone merges undone"
+
+# Route the nets that changed, then repair any end that now misses
+detailed_placement
+foreach name [lsort -unique $touched] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+global_route -end_incremental
+detailed_route -output_drc $build/reports/hold_recovery_drc.rpt -verbose 1
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+extract_parasitics -for_timing {*}$extraction
+read_sdc $sdc
+unset_case_analysis [get_ports scan_en]
+set count 0
+foreach inst [$block getInsts] {
+    if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+        incr count
+    }
+}
+puts "eco: $count hold cells after the recovery, before its repair"
+unset_dont_use $hold_cells
+repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
+    -extract_args $extraction \
+    -hold_args [list {*}$hold_repair_options -setup_margin [expr {$eco_setup_margin + $hold_setup_extra}] -max_buffer_percent $hold_buffer_percent]
+set_dont_use $hold_cells
 set_case_analysis 0 [get_ports scan_en]
 global_connect
 unset ::core_reference_pin
@@ -308,21 +503,20 @@ read_sdc $sdc
 
 # Pad the scan hops from the tiles into the top
 # Each core chain enters the top from a tile's scan output, whose delay
-# comes from the tile's view, into one of the top's registers. Sign-off's
-# own extraction read the capturing clock of such a hop 4.5 ps later than
+# comes from the tile's view, into one of the top's registers. Sign-off
+# read such hops 4.5 ps (release 1.2) to 7 ps (run record 029) shorter than
 # here, so each hop with less than the guard over the margin at FF gets a
-# delay cell.
+# delay cell at the register. A hop is timed through the tile's pin, since
+# a repair buffer may stand between the pin and the register.
 set padded {}
 foreach tile [get_cells -filter "ref_name == bfn_tile" *] {
     foreach pin [get_pins -of_objects $tile -filter "direction == output"] {
         if {![string match scan_out* [get_property $pin lib_pin_name]]} continue
-        foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
-            set paths [find_timing_paths -path_delay min -scenes FF -to $load]
-            if {![llength $paths]} continue
-            set slack [expr {[[lindex $paths 0] slack] * 1e12}]
-            if {$slack < $eco_hold_margin + $scan_entry_guard} {
-                lappend padded [list $load $slack]
-            }
+        set paths [find_timing_paths -path_delay min -scenes FF -through $pin -group_path_count 1]
+        if {![llength $paths]} continue
+        set slack [expr {[[lindex $paths 0] slack] * 1e12}]
+        if {$slack < $eco_hold_margin + $scan_entry_guard} {
+            lappend padded [list [[[lindex $paths 0] vertex] pin] $slack]
         }
     }
 }
@@ -339,6 +533,36 @@ if {[llength $padded]} {
         puts [format "eco: delay cell on the scan hop into %s, %.1f ps at FF" [get_full_name $load] $slack]
     }
     route_again $touched scan_entry
+}
+
+# Pad the memories' inputs
+# Sign-off read the memories' gated clocks 7 to 10 ps later at FF than
+# the timer here, on the ICGx4 arc ahead of each memory, so every memory
+# input with less than the margin and that guard at FF gets a delay cell.
+# Pins on one net share a cell.
+set short {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == fakeregfile_64x64" *] -filter "direction == input"] {
+    if {[get_property $pin is_clock]} continue
+    set paths [find_timing_paths -path_delay min -scenes FF -to $pin]
+    if {![llength $paths]} continue
+    set slack [expr {[[lindex $paths 0] slack] * 1e12}]
+    if {$slack < $eco_hold_margin + $memory_hold_guard} {
+        dict lappend short [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+}
+puts "eco: [dict size $short] memory input nets under [expr {$eco_hold_margin + $memory_hold_guard}] ps at FF"
+if {[dict size $short]} {
+    remove_fillers
+    global_route -start_incremental
+    set touched {}
+    dict for {net pins} $short {
+        insert_buffer -buffer_cell $memory_entry_cell -load_pins $pins -buffer_name memory_entry -net_name memory_entry
+        foreach pin $pins {
+            set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+            lappend touched [driver_of [$inst findITerm [get_property $pin lib_pin_name]]]
+        }
+    }
+    route_again [lsort -unique $touched] memory_entry
 }
 
 # Check the routes and antennas after the repair

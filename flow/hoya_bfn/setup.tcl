@@ -160,8 +160,22 @@ set balance_cells {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx
 set group_tolerance 4.0
 set eco_setup_margin 15
 set eco_hold_margin 10
-set scan_entry_guard 5.0
+# Hold cells are taken back where their ends keep this much over the
+# margin, because sign-off read the ends of a trial with 2 ps up to 4.8 ps
+# shorter than the timer here (run record 029). A pair becomes one HB4,
+# counted at its shortest delay at FF in the layout of run record 028.
+set recovery_guard 5.0
+set recovery_merge_cell HB4xp67_ASAP7_75t_R
+set recovery_merge_delay 33.0
+# A port's input buffer goes to RVT where its ends have less than this
+# over the recovery's floor at FF.
+set port_swap_reach 20.0
+set scan_entry_guard 10.0
 set scan_entry_cell HB2xp67_ASAP7_75t_R
+# Sign-off read the memories' inputs up to 10 ps shorter of hold at FF
+# than the timer here (run record 029).
+set memory_hold_guard 10.0
+set memory_entry_cell HB2xp67_ASAP7_75t_R
 # Each threshold needs fillers of its own implant beside it.
 set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_*
                 DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
