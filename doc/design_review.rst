@@ -462,9 +462,10 @@ by the sign-off runs. Measured figures are recorded in runs/ and the README.
        the remedy, and the hold cells are counted over eight tiles and the
        top.
      - ``make hold-cells`` by class for the tile and the top, before and
-       after. Run records 025, 026 and 028: the tile's 992 and the block's
-       17,699 meet their targets, the top's 9,763 miss 9,310 and stand in
-       ``signoff/pending``.
+       after. Run records 025, 026, 028 to 030: the top's 9,763 of run
+       record 028 fell to 9,210 once the routed stage took back its surplus
+       cells; the tile's 992, the top's 9,210 and the block's 17,146 meet
+       their targets inside the release run.
    * - 39
      - A clock port with a stated latency as the tile's reference is wrong
        by about 70 ps at one corner (a tree about 135 ps deep at FF and 205

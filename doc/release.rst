@@ -15,19 +15,18 @@ levels. The function, the ports, the pins and both outlines are release
 1.3's, so chip integration only swaps views. Release 1.3 is rebuilt and
 signed off from its own commit, 0da54ea.
 
-Two clean ``make signoff`` runs with ``--record`` gave SIGNOFF PASS at both
-levels: commit cb5b928 (run record 027) and commit 69dc937 (run record
-028), which gives the top's balance the tile registers' mean latency and is
-the design of release 2.0. Run record 028 gave::
+One clean ``make signoff SIGNOFF_FLAGS="--release -j 5"`` of commit
+d4be46d into an empty build folder exited 0 with every own check passing
+(run record 030)::
 
-    SIGNOFF PASS bfn_tile: 27 passed; not applicable: lock, frozen, macros, antenna, levels, faults, record
-    SIGNOFF PASS hoya_bfn: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS bfn_tile: 28 passed; not applicable: lock, frozen, macros, antenna, levels, faults
+    SIGNOFF PASS hoya_bfn: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    signoff: own checks and sign-off runs done, status 0
 
-The own checks of run record 027 stopped on their parasitics check, which
-counted the spare cells' open outputs as drivers without wires; after the
-fix they passed on the same layouts. Inside run record 028 every own check
-ran and passed but the top's hold cells. No run with ``--release`` has been
-made.
+Two runs with ``--record`` came before it: commit cb5b928 (run record
+027) and commit 69dc937 (run record 028), whose top kept 9,763 hold cells.
+Commit d4be46d takes back the top's surplus hold cells on the routed
+database (run record 029) and leaves the tile as it was.
 
 What changed
 ------------
@@ -70,6 +69,15 @@ What changed
        on a leaf gate in their local chain, tie cells, inverters, buffers,
        NAND2, NOR2, AOI22, OAI22 and an AO22 for the mux, about 1% of the
        cell area (``doc/spare_cells.rst``).
+   * - The top's routed stage slows the input buffers of hold-short ports
+       to RVT, takes out hold cells whose ends keep 5 ps over the margin
+       without them, merges pairs in series into one HB4, and pads the
+       memory inputs and the scan hops from the tiles under 20 ps at FF
+     - Each repair round had padded the ends that missed with whole cells,
+       and 1,799 pairs in series were left. The top's hold cells fall from
+       9,763 to 9,210, and its sign-off hold rises from +8.525 to +8.857
+       ps, because sign-off reads the memories' inputs up to 10 ps shorter
+       than the flow's timer (run record 029).
    * - ``make check-pins`` and ``make hold-cells`` hold the abstracts to
        release 1.3's pins and the hold cells to their targets
      - Both run inside ``make signoff`` and were seen to fail on a moved
@@ -83,22 +91,22 @@ Figure                                        Release 1.3           Release 2.0
 ============================================  ====================  ====================
 Tile placed cells (spares apart)              26,503                25,534
 Tile hold cells (area, um2)                   2,197 (177.5)         992 (77.0)
-Top own cells, placed (spares apart)          41,345                41,519
-Top hold cells (area, um2)                    9,310 (761.4)         9,763 (799.3)
-Block hold cells                              26,886                17,699
-Standard-cell power at full load (mW, TT)     235.10                231.12
+Top own cells, placed (spares apart)          41,345                40,966
+Top hold cells (area, um2)                    9,310 (761.4)         9,210 (763.5)
+Block hold cells                              26,886                17,146
+Standard-cell power at full load (mW, TT)     235.10                230.95
 Idle and quarter-load ratios                  1.5%, 37.7%           2.0%, 38.2%
-Sign-off setup at SS, tile / top (ps)         +14.6 / +22.9         +18.2 / +26.6
-Sign-off hold at FF, tile / top (ps)          +5.3 / +8.968         +5.8 / +8.525
+Sign-off setup at SS, tile / top (ps)         +14.6 / +22.9         +18.2 / +29.8
+Sign-off hold at FF, tile / top (ps)          +5.3 / +8.968         +5.8 / +8.857
 Tile port-register skew at SS (ps)            11.4                  40.0
-Flat setup from ports at SS (ps)              +15.4                 +18.6
-Flat hold at FF from ports (ps)               +7.5                  +6.4
+Flat setup from ports at SS (ps)              +15.4                 +18.8
+Flat hold at FF from ports (ps)               +7.5                  +7.1
 Flat hold at FF inside tiles (ps)             +5.4                  +6.8
-Flat hold at FF into tiles (ps)               +19.5                 +11.7
-Flat hold at FF out of tiles (ps)             +10.2                 +12.9
-Flat hold at FF to ports (ps)                 +17.9                 +12.2
+Flat hold at FF into tiles (ps)               +19.5                 +11.2
+Flat hold at FF out of tiles (ps)             +10.2                 +13.1
+Flat hold at FF to ports (ps)                 +17.9                 +12.5
 Flat hold at FF inside the top (ps)           +10.1                 +10.1
-Block drop at 1.25x full load, VDD / VSS      2.003% / 2.074%       2.098% / 2.172%
+Block drop at 1.25x full load, VDD / VSS      2.003% / 2.074%       2.100% / 2.172%
 ============================================  ====================  ====================
 
 Known limitations of release 2.0
@@ -114,21 +122,15 @@ the design, with these changes and additions. Those of the ECO itself
 
    * - Limitation
      - Figure and reason
-   * - Not signed off with the release bars
-     - Only the ``--record`` runs of run records 027 and 028 have been
-       made.
-   * - Top hold cells
-     - The top has 9,763 hold cells against 9,310. Top layouts that differ
-       only in the south band's height, the delay lines' places and the
-       balance gave 9,141 to 11,669, most of the change behind the control
-       ports; the cause was not found (run record 026). The block's 17,699
-       meet their 18,110.
    * - Hold at the top and from the ports
-     - The top's sign-off hold at FF is +8.525 ps, into a staging SRAM's
-       read address on its typical-only view, under release 1.3's +8.968
-       ps. Flat hold from the block's ports is +6.4 ps, under release 1.3's
-       +7.5 ps. Both moved by several ps between layouts that differ this
-       little (run records 026 and 028).
+     - The top's sign-off hold at FF is +8.857 ps, on ``park_q[82]`` of
+       ``u_ctrl_bus``, a control-port end that the flow's timer reads at
+       its 10 ps margin, under release 1.3's +8.968 ps. Flat hold from the
+       block's ports is +7.1 ps, under release 1.3's +7.5 ps, because flat
+       timing counts the budgets from a register whose early clock arrival
+       at FF lies about 4 ps before that of the flow's reference. A higher
+       margin at these ends would take the top's hold cells over 9,310
+       (run record 029).
    * - Tile outputs in the flow's timer
      - The flow's timer finds 33 outputs short by up to 12.5 ps at SS,
        while sign-off gives the worst +18.2 ps. That timer splits each
@@ -149,9 +151,15 @@ the design, with these changes and additions. Those of the ECO itself
        and the top's avoid the columns' data gates, because on other gates
        sign-off's equivalence left one spare flop of a group undecided.
    * - DRC coverage
-     - The seeded draws of run record 027 cover the tile; the top's windows
-       outside the tiles were checked only by the sign-off run's own
-       sample.
+     - The seeded draws of run record 027 cover the tile. The release run's
+       sample and four seeded draws checked 367 of the top's 950 windows;
+       105 windows of the north band, over the staging SRAMs and the
+       tiles' staging ports, have not been drawn (run record 030).
+   * - Sign-off reads some hold ends shorter than the flow's timer
+     - By 2 to 5 ps behind several clock gates and up to 10 ps at the
+       staging SRAMs, whose ICGx4 the flow's timer reads 7 ps faster. The
+       top's routed stage keeps guards of 5 and 10 ps for them (run record
+       029).
 
 Release 1.3
 ===========

@@ -686,6 +686,20 @@ scan chains cross between groups, and each crossing sees the offset once. No
 chain ends on a register that runs ahead, whose scan output would lose the
 offset from its hold.
 
+Hold is repaired on the global routes and twice more on the routed top,
+the last time against the reference register of a run at FF alone. Each
+round pads the ends that miss with whole cells, so the stage then takes
+back what the rounds left over. Each port's input buffer goes from SLVT or
+LVT to RVT where the port's paths keep 25 ps of setup at SS. Each hold cell
+whose ends keep 5 ps over the margin without it is removed, and each pair
+of hold cells in series becomes one HB4 where that keeps the same. Sign-off
+reads some of the top's hold ends shorter than the flow's timer does, by 2
+to 5 ps behind several clock gates and by up to 10 ps at the staging SRAMs,
+whose ICGx4 the flow's timer reads 7 ps faster. The stage therefore gives a
+delay cell to every SRAM input and every scan hop from a tile that has less
+than 20 ps of hold at FF. On the layout of release 2.0 the top keeps 9,210
+hold cells (run record 029).
+
 The east registers capture tile 7's outputs. Fed from the trunk, they share
 the clock path down to tile 7's trunk net with the registers that launch
 those outputs, so the derates act only below the split. The SRAMs share

@@ -395,3 +395,25 @@ file named in the first column.
      - +5.8 / +8.525
      - 0
      - 0 in the sign-off samples
+   * - `029 <029-top-hold-recovery.rst>`_
+     - d4be46d
+     - top
+     - routed stage with hold-cell recovery, trial builds of the top alone; ``--only slack,clocks``
+     - 40,966 (top's own)
+     - not measured
+     - +29.8
+     - 0
+     - +8.857
+     - 0
+     - not run
+   * - `030 <030-release-2-0.rst>`_
+     - d4be46d
+     - both
+     - clean ``make signoff`` with ``--release``; PASS on ``bfn_tile`` and ``hoya_bfn``; every own check inside passes
+     - 25,534 / 40,966
+     - 4,259.8 / 5,651.8 (spares in)
+     - +18.2 / +29.8
+     - 0
+     - +5.8 / +8.857
+     - 0
+     - 0 in the sign-off sample and four seeded draws

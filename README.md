@@ -13,74 +13,71 @@ integration are in [doc/integration.rst](doc/integration.rst).
 
 ![routed block](doc/images/hoya_bfn.png)
 
-**Status: release 2.0, a respin with the first-error capture in its RTL;
-not signed off with the release bars.** Release 2.0 rolls release 1.3's
+**Status: release 2.0, a respin with the first-error capture in its RTL,
+signed off with the release bars.** Release 2.0 rolls release 1.3's
 first-error capture into the RTL, bench, model and constraints, counts the
 tile's port budgets from one named register, clocks the tile's west
-registers early to recover its hold cells, and places spare cells at both
-levels for metal-only fixes. Pins, pin order and both outlines equal
-release 1.3's. Two clean `make signoff` runs with `--record` gave SIGNOFF
-PASS for `bfn_tile` (27 checks) and `hoya_bfn` (28 checks): commit cb5b928
-(run record 027), and commit 69dc937 (run record 028), which gives the
-top's balance the tile registers' mean latency and is the design of this
-checkout. The figures below are run record 028's where it gave them, and
-run record 027's for the tile, whose layout is the same in both. Every
-own check ran inside run record 028 and passed but the top's hold cells
-(in run record 027 five of them stopped on their parasitics check with the
-spare cells, and passed after its fix on the same layouts). The release run with `--release`
-has not been made. [signoff/pending](signoff/pending) lists what release
-2.0 still misses: the top's hold cells, the top's sign-off hold against
-release 1.3's, hold from the block's ports in flat timing, and the tile
-outputs in the flow's own timer. Release 1.3 (an ECO on release 1.2's top)
-is rebuilt and signed off from its own commit, 0da54ea; the release note
-is [doc/release.rst](doc/release.rst).
+registers early to recover its hold cells, takes back the top's surplus
+hold cells on the routed database, and places spare cells at both levels
+for metal-only fixes. Pins, pin order and both outlines equal release
+1.3's. One clean `make signoff SIGNOFF_FLAGS="--release -j 5"` of commit
+d4be46d into an empty build folder exited 0 with SIGNOFF PASS for
+`bfn_tile` (28 checks) and `hoya_bfn` (29 checks) and every own check
+passing (run record 030); the figures below come from that run. Three
+targets stay in [signoff/pending](signoff/pending): the top's sign-off
+hold (+8.857 ps against release 1.3's +8.968 ps), hold from the block's
+ports in flat timing (+7.1 against +7.5 ps), and the tile outputs in the
+flow's own timer. Release 1.3 (an ECO on release 1.2's top) is rebuilt and
+signed off from its own commit, 0da54ea; the release note is
+[doc/release.rst](doc/release.rst).
 
 ## Targets and results
 
-Figures come from run record 028 (top) and 027 (tile) and the own checks
-on their layouts, with release 1.3's (run record 023) beside them where
-they differ. The table of all runs is in [runs/](runs/README.rst).
+Figures come from the release run of commit d4be46d (run record 030),
+with release 1.3's (run record 023) beside them where they differ. The
+table of all runs is in [runs/](runs/README.rst).
 
 | Target | Limit | Release 2.0 | Release 1.3 | Source |
 |---|---|---|---|---|
 | Throughput | 1,024 bits a cycle, 1.15 Tb/s | 1,024 bits a cycle, 1,152 Gb/s | same | sign-off bench, workload run |
 | Unparked latency | at most 19 cycles | 18 cycles | same | sign-off bench, workload run |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS: `bfn_tile` 27, `hoya_bfn` 28 checks, with `--record`; release bars not run | PASS with the release bars at three levels | sign-off, `--record` |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS with `--release`: `bfn_tile` 28, `hoya_bfn` 29 checks | PASS with the release bars at three levels | sign-off, `--release` |
 | Tile cells | about 23,000 placed, 46,000 ceiling | 25,534 placed and 315 spares, 21,042 synthesized | 26,503, 21,042 | tile sign-off, `make hold-cells` |
-| Top own cells | about 16,000, 32,000 ceiling | 41,519 placed and 360 spares, 21,568 synthesized | 41,345, 21,575 | top sign-off, `make hold-cells` |
-| Block placed cells | about 200,000 | 245,791 (8 x 25,534 + 41,519) and 2,880 spares | 253,369 | `make hold-cells` |
+| Top own cells | about 16,000, 32,000 ceiling | 40,966 placed and 360 spares, 21,568 synthesized | 41,345, 21,575 | top sign-off, `make hold-cells` |
+| Block placed cells | about 200,000 | 245,238 (8 x 25,534 + 40,966) and 2,880 spares | 253,369 | `make hold-cells` |
 | Tile hold cells | at most 1,100 | 992 (77.0 um2) | 2,197 (177.5 um2) | `make hold-cells` |
-| Top hold cells | at most 9,310 | **9,763 (799.3 um2), missed** | 9,310 | `make hold-cells` |
-| Block hold cells | at most 18,110 | 17,699 (8 x 992 + 9,763) | 26,886 | `make hold-cells` |
-| Setup at SS, func | not below the lower of release 1.3 and +10 ps | tile +18.2 ps, top +26.6 ps | tile +14.6, top +22.9 | sign-off, SS |
-| Hold at FF, func | not below the lower of release 1.3 and +10 ps | tile +5.8 ps, top **+8.525 ps, missed** (under +8.968) | tile +5.3, top +8.968 | sign-off, FF |
-| Flat timing, whole block | every class not below the lower of release 1.3 and +10 ps | SS setup +18.6 ps (from ports); FF hold +6.8 (inside tiles), **+6.4 (from ports), missed**, +11.7 (into tiles), +12.9 (out of tiles), +12.2 (to ports), +10.1 (inside the top) | +15.4; +5.4, +7.5, +19.5, +10.2, +17.9, +10.1 | `make check-flat` |
+| Top hold cells | at most 9,310 | 9,210 (763.5 um2) | 9,310 | `make hold-cells` |
+| Block hold cells | at most 18,110 | 17,146 (8 x 992 + 9,210) | 26,886 | `make hold-cells` |
+| Setup at SS, func | not below the lower of release 1.3 and +10 ps | tile +18.2 ps, top +29.8 ps | tile +14.6, top +22.9 | sign-off, SS |
+| Hold at FF, func | not below the lower of release 1.3 and +10 ps | tile +5.8 ps, top **+8.857 ps, missed** (under +8.968) | tile +5.3, top +8.968 | sign-off, FF |
+| Flat timing, whole block | every class not below the lower of release 1.3 and +10 ps | SS setup +18.8 ps (from ports); FF hold +6.8 (inside tiles), **+7.1 (from ports), missed**, +11.2 (into tiles), +13.1 (out of tiles), +12.5 (to ports), +10.1 (inside the top) | +15.4; +5.4, +7.5, +19.5, +10.2, +17.9, +10.1 | `make check-flat` |
 | Tile outputs in the flow's timer | every output within its budget | **33 outputs short by up to 12.5 ps at SS, missed**; sign-off's worst +18.2 ps | 73 short by up to 14.2 ps | run record 024 |
-| Port-register skew | within 44.4 ps of the mean at SS, TT and FF | tile 40.0, 30.4, 25.9 ps; top 30.9, 25.5, 23.9 ps | tile 11.4, 11.0, 11.6; top 34.3, 25.5, 20.7 | sign-off `clocks` |
-| Timing views | within 5 ps optimistic | tile 2.96 ps, block 1.31 ps worst | tile 2.98, block 0.48 | `make check-views` |
+| Port-register skew | within 44.4 ps of the mean at SS, TT and FF | tile 40.0, 30.4, 25.9 ps; top 30.8, 25.5, 23.9 ps | tile 11.4, 11.0, 11.6; top 34.3, 25.5, 20.7 | sign-off `clocks` |
+| Timing views | within 5 ps optimistic | tile 2.96 ps, block 1.32 ps worst | tile 2.98, block 0.48 | `make check-views` |
 | Hand-off constraints | stand alone, one tile reference at every corner | `u_east.g_word[114].data_q[2]` at SS, TT and FF; every port within 0.001 ps of the flow's constraints | per-corner registers | `make check-handoff-sdc` |
 | Pins and outlines | equal to release 1.3 | tile 3,126 and block 6,149 pins, order and outlines equal | | `make check-pins` |
 | Tile outline | 2.5:1 at 52%, at most 7,500 um2 | 53.244 x 133.110 um core, 52.21% at floorplan without spares (spares 0.54% beside), die 7,494.5 um2 | same | tile sign-off, `make checks` |
 | Block outline | channels at most 10 um, at most 90,000 um2 | 490.752 x 183.330 um (89,969.6 um2), channels 2.052 um | same | top sign-off, `make check-pins` |
 | Spare cells | about 1% of each level's cell area | tile 21 groups, 38.3 um2 (0.91%); top 24 groups, 43.7 um2 (0.78%) | none | `make checks`, [doc/spare_cells.rst](doc/spare_cells.rst) |
-| SLVT share | at most 25% of cells | block 13.8% (tile 14.5%, top 10.4%) | 11.8% | `make checks` |
+| SLVT share | at most 25% of cells | block 13.5% (tile 14.5%, top 8.5%) | 11.8% | `make checks` |
 | Flops behind clock gates | at least 95% | 99.93% of the block's 59,841 (top 99.44%), spares apart | same | `make checks` |
-| Full-load power | stated against release 1.3 | 231.12 mW (release 1.3: 235.10 mW) | 235.10 mW | `make check-power`, TT |
+| Full-load power | stated against release 1.3 | 230.95 mW (release 1.3: 235.10 mW) | 235.10 mW | `make check-power`, TT |
 | Idle power ratio | at most 15% of full load | 2.0% | 1.5% | `make check-power`, TT |
 | Quarter-load power ratio | at most 40% of full load | 38.2% | 37.7% | `make check-power`, TT |
-| Static drop, block at 1.25x full load | 3% per rail | VDD 2.098%, VSS 2.172% (estimate) | 2.003%, 2.074% | `make check-ir`, TT |
+| Static drop, block at 1.25x full load | 3% per rail | VDD 2.100%, VSS 2.172% (estimate) | 2.003%, 2.074% | `make check-ir`, TT |
 | Scan | 4 chains a tile, 33 at the block, within 1% of an even split | all 37 chains shift with the spares: tile 1,642 to 1,654, block 1,880 to 1,881, 63 on chain 32 | 1,865 to 1,882, 61 | `make checks` |
 | Four-state reset | no control output unknown | 0 unknown samples, RTL and netlists, the capture read back | same | `make checks` |
 | Coverage, mutants | 90%; 85% and 70% of mutants | 100% lines and branches; 30 of 30 and 17 of 20, survivors 101, 102 and 108 as before | same | top sign-off |
-| Bench time | all runs within 40 s | 36.2 s for twelve runs, on a loaded machine | 34.6 s | sign-off bench |
+| Bench time | all runs within 40 s | 32.1 s for twelve runs | 34.6 s | sign-off bench |
 
 Known limitations are listed with their figures in the release note. The
-DRC deck runs on a sample of windows; seven seeded draws checked all 84
-windows of release 2.0's tile (run record 027), and the top's windows
-outside the tiles have not been drawn beyond the sign-off runs' own
-samples. The staging SRAM has
-a typical-only view, so the paths through it, its power and the top's
-drop are estimates.
+DRC deck runs on a sample of windows. Seven seeded draws checked all 84
+windows of release 2.0's tile (run record 027). The release run's sample
+and four seeded draws checked 367 of the top's 950 windows, all of the
+south band and the west and east columns but three; 105 windows of the
+north band have not been drawn (run record 030). The staging SRAM has a
+typical-only view, so the paths through it, its power and the top's drop
+are estimates.
 
 ## Building and testing
 
