@@ -80,10 +80,10 @@ and the top's sign-off hold (+8.857 ps against +8.968 ps) stay in
 DRC windows of the top
 ----------------------
 
-The release run's own sample and four seeded draws on the same layout
-(``--only drc --seed 601`` to ``604``, two at a time, each with its own
+The release run's own sample and six seeded draws on the same layout
+(``--only drc --seed 601`` to ``606``, two at a time, each with its own
 ``--out``) found no marker outside the rules that stock blocks break.
-Together they checked 367 of the top's 950 windows of 9.8 x 9.6 um:
+Together they checked 426 of the top's 950 windows of 9.8 x 9.6 um:
 
 ====================  =======  ===========  ======
 Run                   Windows  New windows  Union
@@ -93,11 +93,12 @@ Seed 601              190      66           256
 Seed 602              190      39           295
 Seed 603              190      36           331
 Seed 604              190      36           367
+Seed 605              190      26           393
+Seed 606              190      33           426
 ====================  =======  ===========  ======
 
 Outside the tiles, the south band (rows 0 and 1) and the west and east
-columns are checked but three windows. 105 windows of the north band over
-the staging SRAMs and the tiles' staging ports (rows 15 to 18) have not
-been drawn, and neither have 475 windows over the tiles, whose layout the
-seven draws of run record 027 checked in full. Draws 605 and 606 were
-still running when this record was written.
+columns are checked but one window. 90 windows of the north band over the
+staging SRAMs and the tiles' staging ports (rows 15 to 18) have not been
+drawn, and neither have 433 windows over the tiles, whose layout the seven
+draws of run record 027 checked in full.

@@ -416,4 +416,4 @@ file named in the first column.
      - 0
      - +5.8 / +8.857
      - 0
-     - 0 in the sign-off sample and four seeded draws
+     - 0 in the sign-off sample and six seeded draws

@@ -73,9 +73,9 @@ table of all runs is in [runs/](runs/README.rst).
 Known limitations are listed with their figures in the release note. The
 DRC deck runs on a sample of windows. Seven seeded draws checked all 84
 windows of release 2.0's tile (run record 027). The release run's sample
-and four seeded draws checked 367 of the top's 950 windows, all of the
-south band and the west and east columns but three; 105 windows of the
-north band have not been drawn (run record 030). The staging SRAM has a
+and six seeded draws checked 426 of the top's 950 windows, all of the
+south band and the west and east columns but one; 90 windows of the north
+band have not been drawn (run record 030). The staging SRAM has a
 typical-only view, so the paths through it, its power and the top's drop
 are estimates.
 
@@ -90,7 +90,7 @@ sign-off command on both levels for the lock, design, bench, mutant and
 coverage checks, takes the tile through synthesis and placement, proves the
 synthesized netlist equal to the RTL and the placed netlist equal to the
 synthesized one, holds the placed tile to its floorplan and scan targets, and
-runs the early constraint checks on both levels. It takes about 16 minutes.
+runs the early constraint checks on both levels. It takes about 20 minutes.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
 sign-off command on the tile and the top with `--record`, which writes
