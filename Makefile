@@ -41,11 +41,11 @@ SDC_hoya_bfn = constraints/hoya_bfn_func.sdc
 CLOCKS_hoya_bfn = core_clk ring_clk
 MACRO_LIBS_hoya_bfn = $(ASAP7_NLDM)/fakeregfile_64x64.lib $(TILE_VIEWS)/bfn_tile_SS.lib
 VIEWS_hoya_bfn = $(TILE_VIEWS)/bfn_tile.lef $(TILE_VIEWS)/bfn_tile_SS.lib $(TILE_VIEWS)/bfn_tile_FF.lib
-# clock figures and reports shared by the top's stages, and the place and
-# route tool's own repair options
-LEVEL_INPUTS_hoya_bfn = flow/hoya_bfn/report.tcl tools/layout.tcl
+# clock figures and reports shared by the top's stages
+LEVEL_INPUTS_hoya_bfn = flow/hoya_bfn/report.tcl
 
-LAYOUT_INPUTS = $(sort $(wildcard flow/lib/*.tcl)) flow/$(LEVEL)/setup.tcl $(SDC_$(LEVEL)) $(VIEWS_$(LEVEL)) \
+# Every stage of both levels reads the place and route tool's own forms.
+LAYOUT_INPUTS = $(sort $(wildcard flow/lib/*.tcl)) flow/$(LEVEL)/setup.tcl tools/layout.tcl $(SDC_$(LEVEL)) $(VIEWS_$(LEVEL)) \
                 $(LEVEL_INPUTS_$(LEVEL))
 
 # Run stage $(1) when the content of its inputs $(2), or of the stage $(3)

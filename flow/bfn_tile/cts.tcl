@@ -16,7 +16,7 @@ $root setPlacementStatus FIRM
 # the mean arrival.
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    -max_skew $clock_skew
+    {*}[clock_tree_bound $clock_skew]
 $root setPlacementStatus PLACED
 
 # Remove the buffer that the tree puts between the clock pin and the root

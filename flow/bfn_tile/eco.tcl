@@ -8,7 +8,7 @@ source flow/bfn_tile/report.tcl
 
 # Time the routed tile on extracted wires.
 set extraction [list -ext_model_file $platform/rcx_patterns.rules]
-extract_parasitics -for_timing {*}$extraction
+extract_for_timing {*}$extraction
 read_sdc $sdc
 report_stage eco_start
 
@@ -18,8 +18,7 @@ report_stage eco_start
 # since the tile's sign-off floor is the 5.3 ps of release 1.3 and its
 # extraction differs a little from this one.
 unset_case_analysis [get_ports scan_en]
-repair_routed_timing -setup_margin $eco_setup_margin -hold_margin [expr {$eco_hold_margin + 2}] \
-    -extract_args $extraction -hold_args [list {*}$hold_repair_options -setup_margin $eco_setup_margin]
+repair_routed $eco_setup_margin [expr {$eco_hold_margin + 2}] $extraction [list {*}$hold_repair_options -setup_margin $eco_setup_margin]
 set_case_analysis 0 [get_ports scan_en]
 global_connect
 
@@ -28,7 +27,7 @@ global_connect
 # extraction read one hop 0.3 ps under this timer. A hop between scan flops
 # has the whole shift period for setup, so a delay cell on its scan input
 # costs nothing that is timed in the functional mode.
-extract_parasitics -for_timing {*}$extraction
+extract_for_timing {*}$extraction
 read_sdc $sdc
 unset_case_analysis [get_ports scan_en]
 set padded {}
@@ -72,13 +71,13 @@ if {[llength $padded]} {
 }
 
 # Check the routes and antennas after the repair.
-detailed_route -check_only -output_drc $build/reports/eco_drc.rpt
+check_routes $build/reports/eco_drc.rpt
 puts "eco: [check_antennas -report_file $build/reports/eco_antennas.txt] antenna violations"
 
 # Save before the last extraction, which drops the router's patches.
 save_stage eco
 
 # timing on extracted wires
-extract_parasitics -for_timing {*}$extraction
+extract_for_timing {*}$extraction
 read_sdc $sdc
 report_stage eco

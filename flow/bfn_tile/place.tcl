@@ -161,7 +161,7 @@ foreach inst $write_register { $inst setPlacementStatus PLACED }
 # Repair slew and load, the scan enable's tree included, which case
 # analysis would else leave unbuffered.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design {*}$design_repair_options
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose

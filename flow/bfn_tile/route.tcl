@@ -45,6 +45,6 @@ puts "route: $antennas antenna violations"
 save_stage route
 
 # timing on extracted wires
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_for_timing -ext_model_file $platform/rcx_patterns.rules
 read_sdc $sdc
 report_stage route

@@ -51,14 +51,11 @@ set clock_skew 35
 set cts_setup_margin 40
 set hold_margin 5
 
-# Pad only the ends that miss the hold margin, by the place and route
-# tool's own option where the tools folder gives it. The delay cells stay
+# The place and route tool's own options and forms, among them the repair
+# that pads only the ends missing the hold margin. The delay cells stay
 # barred, since their delay at SS is 2.4 times that at FF: on an east output
 # one of them took 64 ps of setup at SS for 23 ps of hold at FF.
-set hold_repair_options {}
-if {[file exists tools/layout.tcl]} {
-    source tools/layout.tcl
-}
+source tools/layout.tcl
 
 # routing
 set route_adjustment 0.25

@@ -54,7 +54,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 if {$stage in {final eco route}} {
-    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+    extract_for_timing -ext_model_file $platform/rcx_patterns.rules
 } elseif {$placed} {
     estimate_parasitics -placement
 }

@@ -16,7 +16,7 @@ proc say {text} {
 
 # Time on extracted wires once routed, else on global routes or placement
 if {$stage in {route eco}} {
-    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+    extract_for_timing -ext_model_file $platform/rcx_patterns.rules
 } elseif {$stage eq "cts"} {
     set_global_routing_layer_adjustment M2-$top_layer $route_adjustment
     global_route

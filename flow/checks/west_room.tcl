@@ -7,7 +7,7 @@ set ::clock_tree_built 1
 source flow/bfn_tile/setup.tcl
 load_stage $stage
 source flow/bfn_tile/report.tcl
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_for_timing -ext_model_file $platform/rcx_patterns.rules
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]

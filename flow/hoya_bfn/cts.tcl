@@ -58,8 +58,8 @@ set_dont_use {ICG*DC_ASAP7*}
 # them without buffers between and its clock comes as late as it can, for
 # the same enables.
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_skew \
-    -clone_clock_gates
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}[clock_tree_bound $clock_skew] \
+    {*}$clock_gate_options
 set ::clock_tree_built 1
 estimate_parasitics -placement
 report_cts -out_file $build/reports/cts_tree.txt

@@ -8,7 +8,7 @@ source flow/hoya_bfn/report.tcl
 
 # Time the routed top on extracted wires
 set extraction [list -ext_model_file $platform/rcx_patterns.rules]
-extract_parasitics -for_timing {*}$extraction
+extract_for_timing {*}$extraction
 read_sdc $sdc
 report_stage eco_start
 
@@ -60,7 +60,7 @@ proc route_again {insts name} {
     filler_placement $fill_cells
     global_connect
     check_placement -verbose
-    extract_parasitics -for_timing {*}$extraction
+    extract_for_timing {*}$extraction
     read_sdc $sdc
 }
 
@@ -280,8 +280,7 @@ report_stage eco_balance
 # it gains.
 unset_case_analysis [get_ports scan_en]
 unset_dont_use $hold_cells
-repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
-    -extract_args $extraction -hold_args [list {*}$hold_repair_options -setup_margin [expr {$eco_setup_margin + $hold_setup_extra}] -max_buffer_percent $hold_buffer_percent]
+repair_routed $eco_setup_margin $eco_hold_margin $extraction [list {*}$hold_repair_options -setup_margin [expr {$eco_setup_margin + $hold_setup_extra}] -max_buffer_percent $hold_buffer_percent]
 set_dont_use $hold_cells
 set_case_analysis 0 [get_ports scan_en]
 global_connect
@@ -291,14 +290,13 @@ global_connect
 # port budgets from the register nearest that corner's mean, which at FF can
 # come several ps ahead of the register that the two corners here share.
 # The earlier of the two references is taken.
-extract_parasitics -for_timing {*}$extraction
+extract_for_timing {*}$extraction
 set ::core_reference_pin [corner_reference FF]
 read_sdc $sdc
 unset_case_analysis [get_ports scan_en]
 unset_dont_use $hold_cells
-repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
-    -extract_args $extraction \
-    -hold_args [list {*}$hold_repair_options -setup_margin [expr {$eco_setup_margin + $hold_setup_extra}] -max_buffer_percent $hold_buffer_percent]
+repair_routed $eco_setup_margin $eco_hold_margin $extraction \
+    [list {*}$hold_repair_options -setup_margin [expr {$eco_setup_margin + $hold_setup_extra}] -max_buffer_percent $hold_buffer_percent]
 set_dont_use $hold_cells
 
 # Hold cells and their ends
@@ -480,7 +478,7 @@ detailed_route -output_drc $build/reports/hold_recovery_drc.rpt -verbose 1
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
-extract_parasitics -for_timing {*}$extraction
+extract_for_timing {*}$extraction
 read_sdc $sdc
 unset_case_analysis [get_ports scan_en]
 set count 0
@@ -491,14 +489,13 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $count hold cells after the recovery, before its repair"
 unset_dont_use $hold_cells
-repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
-    -extract_args $extraction \
-    -hold_args [list {*}$hold_repair_options -setup_margin [expr {$eco_setup_margin + $hold_setup_extra}] -max_buffer_percent $hold_buffer_percent]
+repair_routed $eco_setup_margin $eco_hold_margin $extraction \
+    [list {*}$hold_repair_options -setup_margin [expr {$eco_setup_margin + $hold_setup_extra}] -max_buffer_percent $hold_buffer_percent]
 set_dont_use $hold_cells
 set_case_analysis 0 [get_ports scan_en]
 global_connect
 unset ::core_reference_pin
-extract_parasitics -for_timing {*}$extraction
+extract_for_timing {*}$extraction
 read_sdc $sdc
 
 # Pad the scan hops from the tiles into the top
@@ -566,13 +563,13 @@ if {[dict size $short]} {
 }
 
 # Check the routes and antennas after the repair
-detailed_route -check_only -output_drc $build/reports/eco_drc.rpt
+check_routes $build/reports/eco_drc.rpt
 puts "eco: [check_antennas -report_file $build/reports/eco_antennas.txt] antenna violations"
 
 # Save before the last extraction, which drops the router's patches
 save_stage eco
 
 # timing on extracted wires
-extract_parasitics -for_timing {*}$extraction
+extract_for_timing {*}$extraction
 read_sdc $sdc
 report_stage eco

@@ -38,7 +38,7 @@ if {$markers} {
 
 # Report the clocks at every corner on extracted wires, and stop where a
 # port register lies farther from the registers' mean than the skew bar
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_for_timing -ext_model_file $platform/rcx_patterns.rules
 read_sdc $sdc
 report_clocks final
 set file [open $build/reports/final_clocks.txt]

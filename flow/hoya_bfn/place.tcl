@@ -108,11 +108,11 @@ place_spares $spare_points L * {u_edge_*_g_word_*} $build/reports/spares.txt
 # Repair slew and load, the scan enable's tree included, which case
 # analysis would else leave unbuffered.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design {*}$design_repair_options
 repair_timing -setup
 
 # Repair again the slews that timing repair's new buffers left
-repair_design -case_ports
+repair_design {*}$design_repair_options
 detailed_placement
 check_placement -verbose
 

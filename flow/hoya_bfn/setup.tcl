@@ -120,12 +120,8 @@ set hold_buffer_percent 80
 # their area and leakage in the library, so that most bits need one cell.
 set hold_cells {HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
-# The place and route tool's own repair options, where the tools folder
-# gives them
-set hold_repair_options {}
-if {[file exists tools/layout.tcl]} {
-    source tools/layout.tcl
-}
+# The place and route tool's own options and forms
+source tools/layout.tcl
 
 # Every port register stays within 5% of the period of the registers' mean
 # clock arrival at every corner, as sign-off's clock check asks.

@@ -367,7 +367,7 @@ insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net "scan_in\[$ring_chain\]" \
 
 # Place the new buffer and repair slew and load on the chains
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design {*}$design_repair_options
 detailed_placement
 check_placement -verbose
 
