@@ -8,6 +8,7 @@ set top_layer M6
 # flow library
 source flow/lib/platform.tcl
 source flow/lib/stage.tcl
+source tools/layout.tcl
 
 # Read one corner alone, because with several loaded every view takes the
 # slow corner's clock-to-output.
