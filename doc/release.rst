@@ -26,7 +26,10 @@ d4be46d into an empty build folder exited 0 with every own check passing
 Two runs with ``--record`` came before it: commit cb5b928 (run record
 027) and commit 69dc937 (run record 028), whose top kept 9,763 hold cells.
 Commit d4be46d takes back the top's surplus hold cells on the routed
-database (run record 029) and leaves the tile as it was.
+database (run record 029) and leaves the tile as it was. The commits after
+it move the place and route tool's own options and commands from the
+layout scripts into ``tools/``, and rebuild the same DEF and GDS at both
+levels (run record 031).
 
 What changed
 ------------
@@ -123,14 +126,18 @@ the design, with these changes and additions. Those of the ECO itself
    * - Limitation
      - Figure and reason
    * - Hold at the top and from the ports
-     - The top's sign-off hold at FF is +8.857 ps, on ``park_q[82]`` of
-       ``u_ctrl_bus``, a control-port end that the flow's timer reads at
-       its 10 ps margin, under release 1.3's +8.968 ps. Flat hold from the
-       block's ports is +7.1 ps, under release 1.3's +7.5 ps, because flat
-       timing counts the budgets from a register whose early clock arrival
-       at FF lies about 4 ps before that of the flow's reference. A higher
-       margin at these ends would take the top's hold cells over 9,310
-       (run record 029).
+     - The top's sign-off hold at FF is +8.857 ps, under release 1.3's
+       +8.968 ps, on the scan input of ``park_q[82]`` of ``u_ctrl_bus``, a
+       hop of the top's own chain that the flow's timer reads at +10.2 ps.
+       Flat hold from the block's ports is +7.1 ps, under release 1.3's
+       +7.5 ps, because flat timing counts the budgets from a register
+       whose early clock arrival at FF lies about 4 ps before that of the
+       flow's reference. A higher margin at the ports' ends would take the
+       top's hold cells over 9,310 (run record 029). Delay cells on the
+       top's 90 scan hops under 11 ps gave +9.416 ps with 9,300 hold cells,
+       but moved flat timing's reference 1.5 ps earlier, so flat hold from
+       the ports fell to +5.5 ps and into the tiles to +9.6 ps, and they
+       were not taken (run record 031).
    * - Tile outputs in the flow's timer
      - The flow's timer finds 33 outputs short by up to 12.5 ps at SS,
        while sign-off gives the worst +18.2 ps. That timer splits each

@@ -104,7 +104,8 @@ the block 17,146 (8 x 992 and the top). Its classes::
 Sign-off's setup at SS rose from +26.6 to +29.8 ps and its flat setup from
 ports from +18.6 to +18.8 ps. Hold at FF is +8.857 ps at ``park_q[82]`` of
 ``u_ctrl_bus``, a control-port end that the flow's timer reads at the
-margin, so it still misses +8.968 ps, and flat hold from the ports is
+margin (run record 031 corrects this: the end is the register's scan
+input, a hop from ``park_q[84]``), so it still misses +8.968 ps, and flat hold from the ports is
 +7.1 ps against +7.5 ps. Both stay in ``signoff/pending``. Raising the
 margin for these ends costs about one cell each (in the trial with the
 5 ps guard, 160 data ends of the control bus lay within 1 ps of the margin

@@ -32,8 +32,10 @@ RTL simulation of the bench, top (s)        36.2                  32.1
 Mutants, top                                30/30, 17/20          30/30, 17/20
 ==========================================  ====================  ====================
 
-The top's hold at FF is ``park_q[82]`` of ``u_ctrl_bus``, a control-port
-end, under release 1.3's +8.968 ps (run record 029). The surviving control
+The top's hold at FF is ``park_q[82]`` of ``u_ctrl_bus``, under release
+1.3's +8.968 ps (run record 029). The end is the register's scan input, a
+hop from ``park_q[84]``, not a control-port end as first written (run
+record 031). The surviving control
 mutants are 101, 102 and 108, as before.
 
 Own checks

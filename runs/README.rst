@@ -417,3 +417,14 @@ file named in the first column.
      - +5.8 / +8.857
      - 0
      - 0 in the sign-off sample and six seeded draws
+   * - `031 <031-tool-forms-and-scan-hops.rst>`_
+     - cc56a5d
+     - both; top trial
+     - rebuild to GDS after the tool forms moved, the same DEF and GDS as 030; trial of the top's routed stage with delay cells on 90 scan hops, ``--only slack`` and ``make check-flat``, not taken
+     - 25,534 / 40,966 (trial 41,056)
+     - not measured
+     - +18.2 / +29.8 (trial +29.2)
+     - 0
+     - +5.8 / +8.857 (trial +9.416)
+     - 0
+     - not run

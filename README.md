@@ -23,11 +23,16 @@ for metal-only fixes. Pins, pin order and both outlines equal release
 1.3's. One clean `make signoff SIGNOFF_FLAGS="--release -j 5"` of commit
 d4be46d into an empty build folder exited 0 with SIGNOFF PASS for
 `bfn_tile` (28 checks) and `hoya_bfn` (29 checks) and every own check
-passing (run record 030); the figures below come from that run. Three
-targets stay in [signoff/pending](signoff/pending): the top's sign-off
-hold (+8.857 ps against release 1.3's +8.968 ps), hold from the block's
-ports in flat timing (+7.1 against +7.5 ps), and the tile outputs in the
-flow's own timer. Release 1.3 (an ECO on release 1.2's top) is rebuilt and
+passing (run record 030); the figures below come from that run. The later
+commits move the place and route tool's own options and commands out of
+the layout scripts into [tools/](tools/README.rst), and rebuild the same
+DEF and GDS at both levels (run record 031). Three targets stay in
+[signoff/pending](signoff/pending): the top's sign-off hold (+8.857 ps
+against release 1.3's +8.968 ps, on a scan hop of the top's own chain),
+hold from the block's ports in flat timing (+7.1 against +7.5 ps), and the
+tile outputs in the flow's own timer. A trial that padded the top's scan
+hops met the first but lowered the second, and was not taken (run record
+031). Release 1.3 (an ECO on release 1.2's top) is rebuilt and
 signed off from its own commit, 0da54ea; the release note is
 [doc/release.rst](doc/release.rst).
 
@@ -49,7 +54,7 @@ table of all runs is in [runs/](runs/README.rst).
 | Top hold cells | at most 9,310 | 9,210 (763.5 um2) | 9,310 | `make hold-cells` |
 | Block hold cells | at most 18,110 | 17,146 (8 x 992 + 9,210) | 26,886 | `make hold-cells` |
 | Setup at SS, func | not below the lower of release 1.3 and +10 ps | tile +18.2 ps, top +29.8 ps | tile +14.6, top +22.9 | sign-off, SS |
-| Hold at FF, func | not below the lower of release 1.3 and +10 ps | tile +5.8 ps, top **+8.857 ps, missed** (under +8.968) | tile +5.3, top +8.968 | sign-off, FF |
+| Hold at FF, func | not below the lower of release 1.3 and +10 ps | tile +5.8 ps, top **+8.857 ps, missed** (under +8.968, a scan hop) | tile +5.3, top +8.968 | sign-off, FF |
 | Flat timing, whole block | every class not below the lower of release 1.3 and +10 ps | SS setup +18.8 ps (from ports); FF hold +6.8 (inside tiles), **+7.1 (from ports), missed**, +11.2 (into tiles), +13.1 (out of tiles), +12.5 (to ports), +10.1 (inside the top) | +15.4; +5.4, +7.5, +19.5, +10.2, +17.9, +10.1 | `make check-flat` |
 | Tile outputs in the flow's timer | every output within its budget | **33 outputs short by up to 12.5 ps at SS, missed**; sign-off's worst +18.2 ps | 73 short by up to 14.2 ps | run record 024 |
 | Port-register skew | within 44.4 ps of the mean at SS, TT and FF | tile 40.0, 30.4, 25.9 ps; top 30.8, 25.5, 23.9 ps | tile 11.4, 11.0, 11.6; top 34.3, 25.5, 20.7 | sign-off `clocks` |
