@@ -26,10 +26,11 @@ d4be46d into an empty build folder exited 0 with every own check passing
 Two runs with ``--record`` came before it: commit cb5b928 (run record
 027) and commit 69dc937 (run record 028), whose top kept 9,763 hold cells.
 Commit d4be46d takes back the top's surplus hold cells on the routed
-database (run record 029) and leaves the tile as it was. The commits after
-it move the place and route tool's own options and commands from the
-layout scripts into ``tools/``, and rebuild the same DEF and GDS at both
-levels (run record 031).
+database (run record 029) and leaves the tile as it was. Commit e927153
+moves the place and route tool's own options and commands from the layout
+scripts into ``tools/``. Its own clean release run built the same DEF and
+GDS at both levels, passed in the same way, and gave the same figures
+(run record 031).
 
 What changed
 ------------

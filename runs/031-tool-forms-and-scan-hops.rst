@@ -36,9 +36,34 @@ Top DEF                   967602da31b4    967602da31b4
 Top GDS                   872100b774d2    872100b774d2
 ========================  ==============  ==============
 
-The sign-off figures of run record 030 therefore hold for these commits.
-The sign-off command, the hand-off views and the other own checks were not
-run again on the rebuild.
+The ``hold-room`` and ``west-room`` scripts, which time the routed layouts
+through the same hook and run outside ``make signoff``, ran on the rebuild
+and exited 0. ``make ci`` on a clean clone of cc56a5d, with an empty home
+folder and 3 threads beside other runs, passed in 1,314 s.
+
+Release run of commit e927153
+-----------------------------
+
+One clean ``make signoff SIGNOFF_FLAGS="--release -j 5"`` of commit
+e927153, in a fresh clone with an empty build folder, exited 0 after
+8,313 s::
+
+    SIGNOFF PASS bfn_tile: 28 passed; not applicable: lock, frozen, macros, antenna, levels, faults
+    SIGNOFF PASS hoya_bfn: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    hold cells: bfn_tile 992, at most 1100: pass
+    hold cells: hoya_bfn 9210, at most 9310: pass
+    hold cells: block 17146 (8 x 992 + 9210), at most 18110: pass
+    POWER PASS
+    IR PASS
+    FLAT PASS
+    VIEWS PASS
+    HANDOFF SDC PASS
+    signoff: own checks and sign-off runs done, status 0
+
+It built the same DEF and GDS at both levels as the release run of d4be46d,
+and its log differs from that run's only in the commit, the order in which
+parallel checks finished, and run times. Every figure of run record 030
+therefore stands for e927153.
 
 The top's hold miss is a scan hop
 ---------------------------------

@@ -420,7 +420,7 @@ file named in the first column.
    * - `031 <031-tool-forms-and-scan-hops.rst>`_
      - cc56a5d
      - both; top trial
-     - rebuild to GDS after the tool forms moved, the same DEF and GDS as 030; trial of the top's routed stage with delay cells on 90 scan hops, ``--only slack`` and ``make check-flat``, not taken
+     - rebuild to GDS after the tool forms moved, the same DEF and GDS as 030; trial of the top's routed stage with delay cells on 90 scan hops, ``--only slack`` and ``make check-flat``, not taken; clean ``make signoff`` with ``--release`` of e927153, PASS on both levels, every own check passes, figures equal to 030
      - 25,534 / 40,966 (trial 41,056)
      - not measured
      - +18.2 / +29.8 (trial +29.2)

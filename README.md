@@ -21,12 +21,14 @@ registers early to recover its hold cells, takes back the top's surplus
 hold cells on the routed database, and places spare cells at both levels
 for metal-only fixes. Pins, pin order and both outlines equal release
 1.3's. One clean `make signoff SIGNOFF_FLAGS="--release -j 5"` of commit
-d4be46d into an empty build folder exited 0 with SIGNOFF PASS for
+e927153 into an empty build folder exited 0 with SIGNOFF PASS for
 `bfn_tile` (28 checks) and `hoya_bfn` (29 checks) and every own check
-passing (run record 030); the figures below come from that run. The later
-commits move the place and route tool's own options and commands out of
-the layout scripts into [tools/](tools/README.rst), and rebuild the same
-DEF and GDS at both levels (run record 031). Three targets stay in
+passing (run record 031); the figures below come from that run. It
+repeats to the figure the release run of commit d4be46d (run record 030),
+the last commit that changed the layouts, since e927153 only moves the
+place and route tool's own options and commands out of the layout scripts
+into [tools/](tools/README.rst) and builds the same DEF and GDS at both
+levels. Three targets stay in
 [signoff/pending](signoff/pending): the top's sign-off hold (+8.857 ps
 against release 1.3's +8.968 ps, on a scan hop of the top's own chain),
 hold from the block's ports in flat timing (+7.1 against +7.5 ps), and the
@@ -38,8 +40,9 @@ signed off from its own commit, 0da54ea; the release note is
 
 ## Targets and results
 
-Figures come from the release run of commit d4be46d (run record 030),
-with release 1.3's (run record 023) beside them where they differ. The
+Figures come from the release run of commit e927153 (run record 031),
+which equal those of commit d4be46d (run record 030), with release 1.3's
+(run record 023) beside them where they differ. The
 table of all runs is in [runs/](runs/README.rst).
 
 | Target | Limit | Release 2.0 | Release 1.3 | Source |
