@@ -82,25 +82,62 @@ and the top's sign-off hold (+8.857 ps against +8.968 ps) stay in
 DRC windows of the top
 ----------------------
 
-The release run's own sample and six seeded draws on the same layout
-(``--only drc --seed 601`` to ``606``, two at a time, each with its own
+The release run's own sample and 28 seeded draws on the same layout
+(``--only drc --seed 601`` to ``628``, two at a time, each with its own
 ``--out``) found no marker outside the rules that stock blocks break.
-Together they checked 426 of the top's 950 windows of 9.8 x 9.6 um:
+Draws 601 to 606 ran at ``-j 2`` (about 70 minutes each) and 607 to 628 at
+``-j 6`` (23 to 31 minutes), all on this run's layout (GDS
+``872100b774d2``), which the release run of run record 031 built again to
+the byte. Together
+they checked 760 of the top's 950 windows of 9.8 x 9.6 um. The last column
+counts the 352 windows outside the tiles (the south band, rows 0 and 1,
+the west and east columns, 0, 1, 48 and 49, and the north band, rows 15
+to 18):
 
-====================  =======  ===========  ======
-Run                   Windows  New windows  Union
-====================  =======  ===========  ======
-Release run           190      190          190
-Seed 601              190      66           256
-Seed 602              190      39           295
-Seed 603              190      36           331
-Seed 604              190      36           367
-Seed 605              190      26           393
-Seed 606              190      33           426
-====================  =======  ===========  ======
+===========  =======  ===========  =====  =============
+Run          Windows  New windows  Union  Outside tiles
+===========  =======  ===========  =====  =============
+Release run  190      190          190    167
+Seed 601     190      66           256    210
+Seed 602     190      39           295    223
+Seed 603     190      36           331    235
+Seed 604     190      36           367    244
+Seed 605     190      26           393    254
+Seed 606     190      33           426    261
+Seed 607     190      27           453    267
+Seed 608     190      16           469    269
+Seed 609     190      24           493    272
+Seed 610     190      22           515    277
+Seed 611     190      17           532    279
+Seed 612     190      21           553    283
+Seed 613     190      20           573    285
+Seed 614     190      18           591    290
+Seed 615     190      18           609    294
+Seed 616     190      13           622    298
+Seed 617     190      20           642    302
+Seed 618     190      6            648    303
+Seed 619     190      12           660    304
+Seed 620     190      17           677    306
+Seed 621     190      11           688    310
+Seed 622     190      17           705    313
+Seed 623     190      9            714    317
+Seed 624     190      9            723    319
+Seed 625     190      14           737    322
+Seed 626     190      9            746    323
+Seed 627     190      6            752    324
+Seed 628     190      8            760    326
+===========  =======  ===========  =====  =============
 
-Outside the tiles, the south band (rows 0 and 1) and the west and east
-columns are checked but one window. 90 windows of the north band over the
-staging SRAMs and the tiles' staging ports (rows 15 to 18) have not been
-drawn, and neither have 433 windows over the tiles, whose layout the seven
-draws of run record 027 checked in full.
+The draws came back to the south band and the columns far more often than
+to the north band over the staging SRAMs, which came in at a few windows a
+draw. 26 windows outside the tiles
+have not been drawn, all in the north band, given as (column, row) from
+the south-west corner::
+
+    (0, 15), (13, 16), (14, 16), (18, 16), (30, 16), (42, 16), (48, 16),
+    (1, 17), (17, 17), (24, 17), (29, 17), (30, 17), (32, 17), (34, 17),
+    (35, 17), (46, 17), (7, 18), (12, 18), (16, 18), (18, 18), (22, 18),
+    (23, 18), (34, 18), (35, 18), (40, 18), (41, 18)
+
+Neither have 164 windows over the tiles, whose layout the seven draws of
+run record 027 checked in full.
