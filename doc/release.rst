@@ -160,8 +160,8 @@ the design, with these changes and additions. Those of the ECO itself
        sign-off's equivalence left one spare flop of a group undecided.
    * - DRC coverage
      - The seeded draws of run record 027 cover the tile. The release run's
-       sample and 28 seeded draws checked 760 of the top's 950 windows and
-       326 of the 352 outside the tiles; 26 windows of the north band, over
+       sample and 30 seeded draws checked 770 of the top's 950 windows and
+       327 of the 352 outside the tiles; 25 windows of the north band, over
        the staging SRAMs and the tiles' staging ports, have not been drawn
        (run record 030).
    * - Sign-off reads some hold ends shorter than the flow's timer

@@ -82,14 +82,14 @@ and the top's sign-off hold (+8.857 ps against +8.968 ps) stay in
 DRC windows of the top
 ----------------------
 
-The release run's own sample and 28 seeded draws on the same layout
-(``--only drc --seed 601`` to ``628``, two at a time, each with its own
+The release run's own sample and 30 seeded draws on the same layout
+(``--only drc --seed 601`` to ``630``, two at a time, each with its own
 ``--out``) found no marker outside the rules that stock blocks break.
-Draws 601 to 606 ran at ``-j 2`` (about 70 minutes each) and 607 to 628 at
-``-j 6`` (23 to 31 minutes), all on this run's layout (GDS
+Draws 601 to 606 ran at ``-j 2`` (about 70 minutes each), 607 to 628 at
+``-j 6`` (23 to 31 minutes) and 629 and 630 at ``-j 7`` (20 minutes), all on this run's layout (GDS
 ``872100b774d2``), which the release run of run record 031 built again to
 the byte. Together
-they checked 760 of the top's 950 windows of 9.8 x 9.6 um. The last column
+they checked 770 of the top's 950 windows of 9.8 x 9.6 um. The last column
 counts the 352 windows outside the tiles (the south band, rows 0 and 1,
 the west and east columns, 0, 1, 48 and 49, and the north band, rows 15
 to 18):
@@ -126,18 +126,20 @@ Seed 625     190      14           737    322
 Seed 626     190      9            746    323
 Seed 627     190      6            752    324
 Seed 628     190      8            760    326
+Seed 629     190      7            767    327
+Seed 630     190      3            770    327
 ===========  =======  ===========  =====  =============
 
 The draws came back to the south band and the columns far more often than
 to the north band over the staging SRAMs, which came in at a few windows a
-draw. 26 windows outside the tiles
+draw. 25 windows outside the tiles
 have not been drawn, all in the north band, given as (column, row) from
 the south-west corner::
 
-    (0, 15), (13, 16), (14, 16), (18, 16), (30, 16), (42, 16), (48, 16),
+    (0, 15), (13, 16), (18, 16), (30, 16), (42, 16), (48, 16),
     (1, 17), (17, 17), (24, 17), (29, 17), (30, 17), (32, 17), (34, 17),
     (35, 17), (46, 17), (7, 18), (12, 18), (16, 18), (18, 18), (22, 18),
     (23, 18), (34, 18), (35, 18), (40, 18), (41, 18)
 
-Neither have 164 windows over the tiles, whose layout the seven draws of
+Neither have 155 windows over the tiles, whose layout the seven draws of
 run record 027 checked in full.

@@ -416,7 +416,7 @@ file named in the first column.
      - 0
      - +5.8 / +8.857
      - 0
-     - 0 in the sign-off sample and 28 seeded draws (760 of 950 windows)
+     - 0 in the sign-off sample and 30 seeded draws (770 of 950 windows)
    * - `031 <031-tool-forms-and-scan-hops.rst>`_
      - cc56a5d
      - both; top trial

@@ -81,9 +81,9 @@ table of all runs is in [runs/](runs/README.rst).
 Known limitations are listed with their figures in the release note. The
 DRC deck runs on a sample of windows. Seven seeded draws checked all 84
 windows of release 2.0's tile (run record 027). The release run's sample
-and 28 seeded draws, with no marker, checked 760 of the top's 950 windows
-and 326 of the 352 outside the tiles, all of the south band and the west
-and east columns; 26 windows of the north band have not been drawn (run
+and 30 seeded draws, with no marker, checked 770 of the top's 950 windows
+and 327 of the 352 outside the tiles, all of the south band and the west
+and east columns; 25 windows of the north band have not been drawn (run
 record 030). The staging SRAM has a
 typical-only view, so the paths through it, its power and the top's drop
 are estimates.
