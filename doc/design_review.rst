@@ -63,11 +63,15 @@ by the sign-off runs. Measured figures are recorded in runs/ and the README.
      - blocks sign-off
      - Each domain's synchronized reset is ORed into every gate enable. The
        control-bus registers, staging control, error flags and every valid
-       bit reset. Each reset lasts at least 4 cycles of its clock, and a full
-       control update follows a core reset.
-     - ``reset_core``, ``reset_ring`` and ``reset_both`` at the minimum
-       length in mid-traffic, ``random`` from random start states, and the
-       four-state reset simulation of every control output.
+       bit reset. Each reset lasts at least 4 cycles of its clock, and when
+       both are asserted ``core_rst_n`` stays low until at least 4
+       ``ring_clk`` cycles after ``ring_rst_n`` falls. A full control update
+       follows a core reset.
+     - ``reset_core``, ``reset_ring`` and ``reset_both`` at 4 cycles of
+       each clock in mid-traffic, ``random`` from random start states, and
+       the four-state reset simulation of every control output.
+       ``reset_both`` starts from the reset configuration and does not test
+       the longer core reset that both resets need.
    * - 5
      - Quarter-load gating with a held-or-leaving term keeps about 60% of the
        switch gates open (an estimate over 300 steps of 64 active ports),

@@ -653,13 +653,16 @@ block as before.
 ``core_rst_n`` and ``ring_rst_n`` are asynchronous, active low, and
 synchronized inside by two flops each. Hold each low for at least 4 cycles of
 its own clock, which is 3.56 ns for ``core_rst_n`` and 20 ns for
-``ring_rst_n``. Let r be the first edge of the domain's clock after the reset
-input rises. A transfer sampled at r+3 or later is always accepted, one
-sampled at r+2 may or may not be, and one sampled at r+1 or earlier is
-ignored. After a core reset the sequencer must send a control update to every
-tile, each sampled at r+3 or later, before it holds settings with
-``ctrl_upd_i[k]`` low. Until then a tile passes words straight and parks
-nothing.
+``ring_rst_n``. When you assert both, hold ``core_rst_n`` low until at least 4
+``ring_clk`` cycles (20 ns) after ``ring_rst_n`` falls as well, so that the
+core leaves reset with the ring's reset configuration. The same holds at
+power-up, where the 4 ``ring_clk`` cycles count from the first ``ring_clk``
+edge. Let r be the first edge of the domain's clock after the reset input
+rises. A transfer sampled at r+3 or later is always accepted, one sampled at
+r+2 may or may not be, and one sampled at r+1 or earlier is ignored. After a
+core reset the sequencer must send a control update to every tile, each
+sampled at r+3 or later, before it holds settings with ``ctrl_upd_i[k]`` low.
+Until then a tile passes words straight and parks nothing.
 
 Sequencer contract
 ==================

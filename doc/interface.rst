@@ -454,7 +454,9 @@ Configuration ring
 ==================
 
 The ring is a 32-bit shift register ``sr`` on ``ring_clk``. All ring inputs
-are sampled at the rising edge of ``ring_clk``.
+are sampled at the rising edge of ``ring_clk``. ``ring_clk`` may stop and
+restart between any two of its edges, because every rule of the ring counts
+its edges.
 
 .. list-table::
    :header-rows: 1
@@ -536,10 +538,13 @@ Crossings
 
 The ring stores ``err_mode`` as one bit, 1 for 6'b000001. That bit and the
 10 other configuration bits each cross to ``core_clk`` through their own
-two-flop synchronizer. A new value acts in the core from the second or third
-core edge after the ring edge that loaded it, and each bit may take that edge
-independently. ``net_en`` acts at the block's west register and
-``stg_en[k]`` at the first staging stage (edge S).
+two-flop synchronizer, and each bit may take its core edge independently. A
+transfer sampled at the second core edge after the ring edge that loaded a
+new value, or earlier, sees the old value, one sampled at the third may see
+either, and one sampled at the fourth or later sees the new value.
+``net_en`` acts at the block's west register (edge e) and ``stg_en[k]`` at
+the first staging stage (edge S). ``err_clear`` and ``err_mode`` follow the
+same count at the error flags and at the status register.
 
 The error status crosses to ``ring_clk`` through a two-flop synchronizer on
 each bit. A change of the status register at core edge x is captured by an
@@ -691,10 +696,15 @@ Resets
 
 Each reset is active low and asynchronous at the block. It must stay low for
 at least 4 cycles of its own clock, which is 4 ``core_clk`` cycles (3.56 ns)
-for ``core_rst_n`` and 4 ``ring_clk`` cycles (20 ns) for ``ring_rst_n``. The
-synchronizer delays the start of a reset as well as its end, so the registers
-see it from the second or third edge after the input falls. No port accepts a
-transfer while the logic behind it is in reset.
+for ``core_rst_n`` and 4 ``ring_clk`` cycles (20 ns) for ``ring_rst_n``. When
+both resets are asserted, ``core_rst_n`` must stay low until at least 4
+``ring_clk`` cycles (20 ns) after ``ring_rst_n`` falls, as well as for its own
+4 ``core_clk`` cycles, so that the core leaves reset with the ring's reset
+configuration. The same holds at power-up, where the 4 ``ring_clk`` cycles
+count from the first ``ring_clk`` edge. The synchronizer delays the start of a
+reset as well as its end, so the registers see it from the third or fourth
+edge after the input falls. No port accepts a transfer while the logic behind
+it is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -709,21 +719,26 @@ transfer while the logic behind it is in reset.
        the tiles' read mask and error registers, the sticky error flags, the
        error delay, ``first`` and the status register. The capture's hold-off
        counts from the last edge at which the core sees the reset. Words in
-       flight and staging writes not yet at the SRAM are lost.
+       flight are lost. A staging write lands if its SRAM edge (S+5) is no
+       later than the first edge that sees the reset, and is lost otherwise.
      - The ring, its configuration and its shift register. Data registers,
        park data and SRAM contents keep their values. ``east_valid_o`` is 0
        and ``east_data_o`` holds.
    * - ring alone
      - The ring's shift register and configuration. The core sees the reset
        configuration (``net_en`` 1, ``stg_en`` all 1, ``err_clear`` 0,
-       ``err_mode`` 0) from the second or third core edge after the ring's
+       ``err_mode`` 0) from the third or fourth core edge after the ring's
        registers reset. If ``err_clear`` was 1, the reset ends the clear, and
        the capture's hold-off counts from the last core edge that sees it.
      - Core traffic, control and staging. The sticky error flags, the error
        delay and ``first``. The status register follows ``err_mode`` to the
        sticky flags.
    * - both
-     - All of the above
+     - All of the above. With ``core_rst_n`` held until at least 4
+       ``ring_clk`` cycles after ``ring_rst_n`` falls, every core transfer
+       from r+3 on (see below) sees the reset configuration. With a shorter
+       core reset, transfers after r+3 can still see the configuration from
+       before the reset.
      - Data registers, park data and SRAM contents
 
 First accepted edge
@@ -802,13 +817,13 @@ checks it.
      - It leaves the stream as a bubble in the wave from which it was
        staged.
    * - Ring update during traffic
-     - Each configuration bit acts on its own from the second or third core
-       edge after the update, and the order among bits is free. Every west
-       word sees one value of ``net_en`` at its edge e and is accepted or
-       taken as a bubble whole. Every staging half sees one value of
-       ``stg_en[k]`` at its edge S and is taken or dropped whole. To change
-       bits together, you hold traffic from the update edge until the third
-       core edge after it.
+     - Each configuration bit acts on its own from the third or fourth core
+       edge after the update, as given under Crossings, and the order among
+       bits is free. Every west word sees one value of ``net_en`` at its edge
+       e and is accepted or taken as a bubble whole. Every staging half sees
+       one value of ``stg_en[k]`` at its edge S and is taken or dropped
+       whole. To change bits together, you send no transfer sampled from the
+       update edge through the third core edge after it.
    * - Update with ``ring_shift_i`` high
      - The shift is done and the update is ignored.
    * - Set of ``err_flag[k]`` while ``err_clear`` is 1
@@ -827,8 +842,8 @@ checks it.
      - The sticky flags stay selected and ``sr[15:10]`` reads back 0.
    * - Change of ``err_mode`` while a report is in the delay
      - The delay and ``first`` are unchanged. The status register takes the
-       newly selected record from the second or third core edge after the
-       update, plus one edge.
+       newly selected record at the third or fourth core edge after the
+       update.
    * - Reports while ``ctrl_upd_i`` holds every tile's settings
      - The delay and ``first`` run on, because their clock does not follow
        the control bus's enables.

@@ -164,6 +164,14 @@ the design, with these changes and additions. Those of the ECO itself
        327 of the 352 outside the tiles; 25 windows of the north band, over
        the staging SRAMs and the tiles' staging ports, have not been drawn
        (run record 030).
+   * - Sequence for both resets untested
+     - When both resets are asserted, ``core_rst_n`` must stay low until at
+       least 4 ``ring_clk`` cycles after ``ring_rst_n`` falls, or the core
+       can leave reset with the configuration from before it. No bench run
+       applies that sequence from another configuration. ``reset_both``
+       lowers both resets together from the reset configuration with a
+       4-cycle core reset, and the bring-up from a random start state sends
+       no traffic until the configuration has crossed.
    * - Sign-off reads some hold ends shorter than the flow's timer
      - By 2 to 5 ps behind several clock gates and up to 10 ps at the
        staging SRAMs, whose ICGx4 the flow's timer reads 7 ps faster. The

@@ -395,10 +395,17 @@ values. Each reset leaves the other domain running.
 
 Each reset must be held low for at least 4 cycles of its own clock, which
 gives 2 cycles to the synchronizer and 2 more for every register to see the
-reset through its gate. No
-pipeline or handshake needs more, because every valid register and every
-staging stage resets directly and the crossings carry levels only. A transfer
-is accepted from edge r+3 on, where r is the first edge of the domain's clock
+reset through its gate. Every valid register and every staging stage resets
+directly, so no pipeline needs more. The configuration's crossing needs more
+when both resets are asserted. The ring's configuration returns to its reset
+values only at the third or fourth ``ring_clk`` edge after ``ring_rst_n``
+falls, and each bit then crosses into the core through a synchronizer that no
+reset clears, so that a core reset alone keeps the configuration.
+``core_rst_n`` must therefore stay low until at least 4 ``ring_clk`` cycles
+(20 ns) after ``ring_rst_n`` falls, as well as for its own 4 cycles, and the
+core then leaves reset with the ring's reset configuration. At power-up the 4
+``ring_clk`` cycles count from the first ``ring_clk`` edge. A transfer is
+accepted from edge r+3 on, where r is the first edge of the domain's clock
 after the reset input rises. After a core reset the sequencer must send a full
 control update to every tile, sampled at r+3 or later, before it holds
 settings. The interface document states what each reset does at the ports.
@@ -928,8 +935,11 @@ The testbench is the top's, ``hoya_bfn_tb``, and each run is selected with
    * - ``ring``
      - ring writes, reads and updates during traffic
    * - ``reset_core``, ``reset_ring``, ``reset_both``
-     - each reset at its minimum length in mid-traffic, and the first
-       transfer at r+2 and r+3
+     - each reset at 4 cycles of its own clock in mid-traffic, and the
+       first transfer at r+2 and r+3. ``reset_both`` lowers both resets
+       together from the reset configuration, so its core reset is shorter
+       than the sequence for both resets and the run does not test that
+       sequence.
    * - ``random``
      - random schedules from a random start state
    * - ``first_error``

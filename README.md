@@ -84,7 +84,8 @@ windows of release 2.0's tile (run record 027). The release run's sample
 and 30 seeded draws, with no marker, checked 770 of the top's 950 windows
 and 327 of the 352 outside the tiles, all of the south band and the west
 and east columns; 25 windows of the north band have not been drawn (run
-record 030). The staging SRAM has a
+record 030). No bench run tests the longer core reset that the interface
+document asks for when both resets are asserted. The staging SRAM has a
 typical-only view, so the paths through it, its power and the top's drop
 are estimates.
 
